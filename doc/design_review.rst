@@ -1,0 +1,116 @@
+Cormorant-MSR design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given
+only the customer's requirements and the plan. They worked concrete cases through it step by step
+(ordinary traffic, limits, errors and mode changes, and the budgets) and reported only faults they
+could show with a failing case. Findings R1 to R9 come from that review. A second review of the
+fixed plan found C1 and C2. The specification describes the design with all fixes in place.
+
+The last column names the testbench run (``test=NAME``) or the layout check that covers each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 9 25 18
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A table write outranked the parent slot in all four lanes. With the parent streaming a pair
+       every cycle, the pair waiting in lanes 0 and 2 lost its slot while the next pair in lanes 1
+       and 3 was granted, so a child in both masks received them out of order, and the following
+       pair arrived in registers that were still full.
+     - serious
+     - One scheduler in the west column loads either a parent word or a table write each cycle,
+       never both. A write delays the parent dispatch by one cycle and displaces no event.
+     - ``test=table_write``, ``test=random`` (seeds 1 and 2)
+   * - R2
+     - Four lanes can make four up copies in one cycle, but the transmit buffer has one 64-bit
+       write port. With the buffer empty, two of the four copies were lost without a count. A
+       word of two events also had no bit for slot 1 valid.
+     - serious
+     - Merge queue of eight events that takes four a cycle and writes one word a cycle. Up copies
+       are dropped and counted only when it is full. 64 slot-1 valid flops beside each buffer.
+       Child to parent latency becomes 9 of the bound of 10.
+     - ``test=up_merge``, ``test=backpressure``, ``test=latency``
+   * - R3
+     - ``hresetn`` asserted during a table write cleared the held tag and entry before the main
+       side sampled them, so an all-zero entry with valid check bits was written into all four
+       copies. A counter read across ``hresetn`` left a stale acknowledge, and each later read
+       returned the previous counter.
+     - serious
+     - Held crossing data has no reset. Both ends of each handshake are reset when either domain
+       is in reset. After a reset the slave waits until its synchronized acknowledges read idle.
+     - ``test=fabric_reset``, ``test=main_reset``
+   * - R4
+     - ``rst_n`` asserted just after an edge left the registered ``child_in_ready`` high for up to a
+       cycle, so a child transfer went into logic in reset and was lost without a count, and valid
+       outputs stayed high. A clock-gated counter saw no edge during the reset and kept its value.
+     - serious
+     - Each link ready and valid output is ANDed with the reset synchronizer output, whose flops
+       clear at once, under a maximum delay constraint with its reason. Each clock gate enable
+       includes the synchronous reset.
+     - ``test=main_reset``
+   * - R5
+     - The crossing exceptions cut hold between ``clk`` and ``hclk`` in every mode. A scan hop from
+       an ``hclk`` flop (about 100 ps of insertion) to a ``clk`` flop (about 300 ps) missed hold by
+       about 150 ps in shift, unseen by timing and by a zero-delay chain simulation.
+     - serious
+     - Crossing exceptions stand in the functional constraints only. In shift both clocks are
+       timed together for setup and hold, and a lockup latch sits at each change of domain in a
+       chain.
+     - sign-off timing in mode shift, scan shift simulation
+   * - R6
+     - A soft blockage over the bank channels is treated as blocked by the global placer, which
+       would push the lane's own arbiter, ingress queues and bank multiplexer into the north and
+       south bands.
+     - serious
+     - Each lane's channel logic is held in a placement region over its channels, which also keeps
+       other logic out.
+     - floorplan check in CI
+   * - R7
+     - The standard-cell area was too low. 12,000 scan flops at 0.36 um2 take 4,374 um2 and would
+       leave 0.069 um2 for each other cell, less than a ``NAND2x1``. At 0.09 um2 a cell the cells
+       take about 8,000 um2, and the planned 290 x 97 um core came to 50%, not 47%.
+     - serious
+     - Outline derived from 8,000 um2 of cells and 6,086 um2 of macros at 47%, about
+       300 x 100 um, and fixed from the first synthesis at the chosen depth.
+     - first synthesis record in runs/, floorplan check in CI
+   * - R8
+     - The power grid had straps on M3, M5, M6 and M7, against signals on M1 to M7 and power on M8
+       and M9, and the M6 straps would have taken about 14% of the tracks of the lane result
+       spine.
+     - serious
+     - Power on M8 and M9 only. Cell rails reach it by via stacks and the SRAMs' M4 stripes by V4
+       to V8 stacks. The drop estimate is 1 to 3 mV of the 12.6 mV allowed.
+     - sign-off grid and ir checks, floorplan check in CI
+   * - R9
+     - A table write takes one cycle of all four lanes, that is four lookups, where the customer's
+       requirements speak of one lookup slot.
+     - minor
+     - No change. The write takes one cycle of the whole lookup stage, because each lane's copy
+       needs that cycle of its own bank. Letting lookups of other banks go on would put a bank
+       compare into the grant loop, and writes are rare. The specification states this reading.
+     - ``test=workload`` (no writes in its window), ``test=table_write`` (lookups lost per write)
+   * - C1
+     - The asynchronous assertion of a reset can reach the table write strobes of the four lanes
+       in different cycles, so a write caught by the reset lands in some copies and not in
+       others, and the four table copies differ.
+     - serious
+     - Two further plain flops after the reset synchronizer. Their output alone drives the
+       synchronous resets, the table write strobe path and the AHB error decision, while the port
+       outputs are gated by the asynchronously cleared stage.
+     - ``test=main_reset``, ``test=fabric_reset``
+   * - C2
+     - The first AHB access after ``hresetn`` rises, sampled with ``ahb_hready`` high because
+       another slave owned the previous data phase, could be missed while the slave was still in
+       reset and answered OKAY without effect.
+     - serious
+     - The address-phase registers load whenever ``ahb_hready`` is high and are not cleared by the
+       delayed internal reset. The slave holds the access with wait states until its reset and
+       acknowledges are idle, then performs it.
+     - ``test=fabric_reset``

@@ -1,0 +1,657 @@
+Cormorant-MSR specification
+===========================
+
+Cormorant-MSR is the multicast spike router of one cluster of our neuromorphic inference chip.
+The chip has 32 clusters of 16 neuron cores, each cluster has one of these routers, and all 32 sit
+under a root router. Events hop point to point up the tree and then fan out down it by table.
+
+The router takes 32-bit events from its sixteen cores (the children) and from the root router
+(the parent). It looks each event up in a 1,024-entry connectivity table and writes a copy into the
+egress queue of every child that the entry names, and sends one copy to the parent when the entry
+says so. It does four lookups a cycle and can deliver one event a cycle to each child. The block
+is flat, in ASAP7 at 1.0 GHz, with about 50,000 cells and 18 SRAM macros. An AHB-Lite slave on the
+500 MHz fabric clock writes the table and reads the counters.
+
+Ports, registers, transfer timing, latency and reset behaviour at the ports are given in the
+interface document (Cormorant-MSR interface). This document explains how the block does it. The
+limits quoted here come from the customer's requirements, section Targets.
+
+
+Events and table entries
+------------------------
+
+An event has a header with one field per tree level, a 10-bit connectivity tag and a 12-bit
+payload with parity. Each router reads only its own header field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Event bits
+     - Field
+   * - 31:27
+     - root-level header field, not read here
+   * - 26
+     - cluster-level header bit ``up``
+   * - 25:22
+     - source core, passed through
+   * - 21:12
+     - connectivity tag
+   * - 11:1
+     - payload
+   * - 0
+     - even parity over bits 11:1
+
+The payload parity is bad when the exclusive OR of bits 11:0 is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Entry bits
+     - Field
+   * - 15:0
+     - child mask, bit ``i`` for child ``i``
+   * - 16
+     - ``up``, send one copy to the parent
+   * - 26:17
+     - parent-level tag
+   * - 27
+     - ``mirror``, send a copy back to the child the event came from
+   * - 31:28
+     - check bits, bit 28+k is even parity over entry bits 7k+6:7k
+
+An entry fails its check when ``entry[28+k]`` differs from the exclusive OR of
+``entry[7k+6:7k]`` for any k from 0 to 3. Software writes whole 32-bit entries with their check
+bits, and the block does not compute them.
+
+
+Routing
+-------
+
+An event from child ``c`` is routed as follows.
+
+* When header bit 26 is set, the event goes to the parent unchanged. It is not looked up, no bank
+  is enabled for it and no check is made.
+* Otherwise entry ``event[21:12]`` is read. When its check fails, the event produces no copy at all
+  and ``CHECK_FAIL`` of the lane is counted.
+* Otherwise each child ``i`` with mask bit ``i`` set gets the event unchanged, except child ``c``
+  itself, which gets a copy only when ``mirror`` is set.
+* When ``up`` is set, one copy goes to the parent. It is the event with bits 21:12 replaced by the
+  parent-level tag ``entry[26:17]``, and all other bits unchanged.
+
+An event from the parent is always looked up and its header is not read. The mask is used as it
+is, and ``up`` and ``mirror`` are ignored, so nothing goes back up. A failed check drops it and is
+counted as above.
+
+Payload parity is checked at each ingress port. An event with bad parity is counted
+(``CHILD_PARITY[c]`` or ``PARENT_PARITY``) and routed unchanged like any other.
+
+For example, take child 5 sending ``0x1952354B``. Its header bit 26 is 0, its source field is 5,
+its tag is 0x123 and its parity is good. Let entry 0x123 be ``0xA55700A1``, which has mask 0x00A1
+(children 0, 5 and 7), ``up`` set, parent-level tag 0x2AB, ``mirror`` clear and correct check bits.
+Children 0 and 7 each get ``0x1952354B``, child 5 gets nothing because ``mirror`` is clear, and the
+parent gets ``0x196AB54B``. Had the same event come from the parent, children 0, 5 and 7 would have
+received it and nothing would have gone up.
+
+
+Drops and backpressure
+----------------------
+
+Once an event has its lookup slot it never waits. Backpressure exists only at the ingress ports,
+through ``child_in_ready`` and ``parent_in_ready``. A copy is dropped in exactly three cases.
+
+* A copy for child ``i`` that finds the egress queue of child ``i`` full is dropped and counted in
+  ``CHILD_DROP[i]``.
+* An up copy that finds the merge queue full is dropped and counted in ``UP_DROP``.
+* An event whose entry fails its check produces no copy, and the lookup is counted in
+  ``CHECK_FAIL``.
+
+This keeps the long buses one-way, and a stalled child cannot block the rest of the cluster. It
+also breaks the dependency between up and down traffic through the root, which would otherwise
+let the tree deadlock. The egress depth therefore changes the drop rate under bursts but not the
+throughput. The merge queue fills only while the transmit buffer is full or up traffic stays
+above two events a cycle, which is the parent link's rate.
+
+When several copies meet at one queue in a cycle, they are written in lane order 0 to 3 and the
+lower lanes are kept. The interface document, section Contention, gives the exact rule and the
+other cases where requests meet.
+
+
+Order
+-----
+
+Events keep their order from one source to one destination, and nothing else is ordered. This
+follows from four properties of the design.
+
+* All events of a child go through the one lane that serves it, in order, and all lanes have the
+  same number of stages.
+* An egress queue and the merge queue take same-cycle writes in lane order 0 to 3.
+* The two events of a parent word go to a lower and a higher lane in the same cycle, slot 0 (the
+  older) to the lower one, and each later word is dispatched in a later cycle.
+* A table write delays the whole parent dispatch by one cycle, never a single lane's share of it.
+
+
+Units and hierarchy
+-------------------
+
+The top module ``msr`` holds the units below. The floorplan finds the cells by these instance
+names. After flat synthesis a macro is named like ``u_lane[0].u_bank[1].u_ram``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 8 44
+
+   * - Instance
+     - Module
+     - Count
+     - Job
+   * - ``u_main_reset``, ``u_fabric_reset``
+     - ``msr_reset_sync``
+     - 2
+     - reset synchronizer of ``clk`` and of ``hclk``
+   * - ``u_lane[L]``
+     - ``msr_lane``
+     - 4
+     - lookup lane with its ingress queues, arbiter and banks, entry register, decode and lane
+       result register
+   * - ``u_lane[L].u_ingress[k]``
+     - ``msr_ingress_queue``
+     - 16
+     - four-entry queue of one child, ready registered
+   * - ``u_lane[L].u_arbiter``
+     - ``msr_lane_arbiter``
+     - 4
+     - grants a table write, the parent slot or one of four children
+   * - ``u_lane[L].u_bank[B]``
+     - ``msr_table_bank``
+     - 16
+     - wrapper of one ``fakeram7_256x32`` (``u_ram``)
+   * - ``u_egress[i]``
+     - ``msr_egress_queue``
+     - 16
+     - up to four writes a cycle, one read, output register, drop count
+   * - ``u_counters[S]``
+     - ``msr_counters``
+     - 5
+     - counters of slice S (0 to 3) and of the west column (4), registered read tree
+   * - ``u_parent_rx``
+     - ``msr_parent_rx``
+     - 1
+     - input register, receive buffer, scheduler of parent dispatch and table writes
+   * - ``u_parent_tx``
+     - ``msr_parent_tx``
+     - 1
+     - up station, merge queue, transmit buffer, output register
+   * - ``u_parent_rx.u_buffer``, ``u_parent_tx.u_buffer``
+     - ``msr_parent_buffer``
+     - 2
+     - wrapper of one ``fakeregfile_64x64`` (``u_ram``)
+   * - ``u_ahb_slave``
+     - ``msr_ahb_slave``
+     - 1
+     - the ``hclk`` side, both ends of the crossings, access to the counter collector
+
+Clock gates, synchronizers and the reset synchronizers are wrappers (``msr_clock_gate``,
+``msr_sync``, ``msr_reset_sync``), so the cells behind them can change with the kit. The clock
+gate instantiates ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. ``msr_sync`` is two
+plain flops reset in the destination domain.
+
+Lane L serves children 2L, 2L+1, 8+2L and 9+2L, as its local ports 0 to 3. These are the two north
+and the two south children of the vertical slice in which the lane sits.
+
+
+Pipeline
+--------
+
+The interface document, section Latency, lists the pipeline edge by edge for the three paths.
+Here we give where each register sits, because the placement of the registers is what makes each
+long wire fit in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Register
+     - Placed in
+     - Feeds, in the next cycle
+   * - ingress queue entries
+     - lane channel
+     - arbiter request, bank address
+   * - bank address, grant
+     - lane channel
+     - the four banks of the lane
+   * - entry register (after bank multiplexer and check)
+     - lane channel
+     - mask decode, mirror, up copy
+   * - lane result register (event, mask, valid)
+     - lane channel
+     - lane result bus to all 16 egress queues, up bus
+   * - egress queue entries and output register
+     - north or south band of the child
+     - child output pins
+   * - input register (parent)
+     - west column
+     - receive buffer write
+   * - receive buffer read data register
+     - west column
+     - parent dispatch bus to the lanes
+   * - lane parent-slot register
+     - lane channel
+     - arbiter
+   * - up station, one per lane
+     - west column
+     - merge queue
+   * - transmit buffer read data and output register
+     - west column
+     - parent output pins
+
+A child event is granted at edge 1 after its ingress transfer. At the grant the bank address goes
+to the one bank of the lane that holds the tag (bank ``tag[9:8]``, address ``tag[7:0]``), and only
+that bank is enabled. At edge 2 the read data pass the bank multiplexer and the check into the
+entry register. At edge 3 the mask, with the mirror rule applied, and the event are
+in the lane result register, and the up copy is formed. At edge 4 the copies are in the egress
+queues. A copy that finds its queue empty goes straight into the output register, so it leaves at
+edge 5. A parent event spends four edges in the west column and on the dispatch bus before it
+reaches the same grant stage, and an up copy spends five edges on the up bus and in the west
+column after the lane result register.
+
+Each latency (5, 9 and 9 cycles) is at least one cycle inside its bound (9, 10 and 10), so one
+station can still be added to a path after placement. If that is done, this specification, the
+bus plan and the testbench change with it.
+
+
+Lanes, parent slots and table writes
+------------------------------------
+
+Each lane arbiter grants one request per cycle, in this priority.
+
+1. A table write, which takes the same cycle in all four lanes.
+2. The parent slot, when the lane's parent-slot register holds an event.
+3. The four children, round robin, starting from the child after the last one granted.
+
+The west column has one scheduler for the parent dispatch and the table writes. In each cycle it
+loads either the receive buffer's read data register with one parent word (a pair, or a single
+event) or the table write register, never both. A pending table write has priority. Both paths
+then have the same number of registers to the grant (one in the west column, one at the lane), so a
+write's grant cycle cannot carry a parent event. A write costs the parent link one cycle, and the
+link is held off by ``parent_in_ready`` if the receive buffer fills. Nothing is lost.
+
+A word read in cycle D goes to lanes 0 and 2 when D is even and to lanes 1 and 3 when D is odd,
+by a free-running phase flop. Slot 0 goes to the lower lane and slot 1 to the higher one. A single
+event goes only to the lower lane, and the higher lane's slot goes to its children. So each lane
+has a parent slot every other cycle at most, the parent gets two lookups a cycle, which is its link
+rate, and a slot that the parent does not use goes to the children.
+
+A table write reaches the lanes on the table write bus (``write_strobe``, ``write_tag[9:0]``,
+``write_entry[31:0]``), through the write register in the west column and a write register in each
+lane. In its grant cycle each lane writes the entry, as given, into bank ``tag[9:8]`` at address
+``tag[7:0]``. The write takes one cycle of all four lanes, that is four lookups. The customer's
+requirements, in their description of the block, speak of one lookup slot, and we read that as
+one cycle of the whole lookup stage, because the copy in each lane needs that cycle of its own bank.
+Letting lookups of other banks go on in that cycle would put a bank compare into the grant, the
+tightest loop of the lane, and writes are rare.
+
+The AHB write ends with OKAY only after the write register in the west column has been loaded.
+The acknowledge then crosses back through two ``hclk`` flops, and the OKAY cycle ends at least
+4 ns after the load. The write reaches the banks two ``clk`` edges after the load, and an event
+accepted at a port after the OKAY is granted one edge after its transfer at the earliest, so its
+lookup always comes after the write.
+
+
+Queues
+------
+
+**Ingress.** Each child has a four-entry queue in its lane's channel. ``child_in_ready`` is
+registered from the occupancy the queue will have after the current edge, so a child that is
+granted as fast as it sends does not see ready fall.
+
+**Egress.** Each child has a queue of ``EGRESS_DEPTH`` entries (8 by default, 4 to 12 accepted)
+and an output register, in the north or south band next to its own pins. It takes up to
+four copies a cycle from the four lane result registers in lane order and sends one a cycle. A copy
+that finds the queue empty goes straight into the output register. The entries form a ring with
+one-hot pointers, and each entry is clock gated.
+
+**Parent receive.** The input register feeds a 64-word receive buffer (``fakeregfile_64x64``,
+64 bits a word) with 64 slot-1 valid flops beside it, because a word of two events has no spare
+bit. Words stay whole and in order. ``parent_in_ready`` is registered from the buffer's occupancy
+with room for the words still in flight.
+
+**Parent transmit.** Each lane's up copy is registered in an up station in the west column. A merge
+queue of eight events takes up to four a cycle in lane order and writes one word a cycle (two
+events, or one with slot 1 invalid) into the 64-word transmit buffer, with its own 64 slot-1 valid
+flops. The buffer feeds the output register. Slot 0 is always the older event. The merge queue is
+needed because four lanes can make four up copies in one cycle while the buffer has one 64-bit
+write port.
+
+
+AHB-Lite slave and clock crossings
+----------------------------------
+
+The slave runs on ``hclk``. It serves table writes at 0x0000 to 0x0FFF and counter reads from
+0x1000, and gives ERROR to everything else. The map, the legal accesses and the data phase are in
+the interface document, sections AHB-Lite slave and Registers and counters. The tag is
+``haddr[11:2]`` and the counter index is also ``haddr[11:2]``.
+
+Table writes and counter reads cross between ``hclk`` and ``clk`` by a request and acknowledge
+handshake. The held tag, entry, index and counter value stay stable while the request is up and
+have no reset, so a reset of either domain cannot turn a write into an all-zero entry. Both ends
+of each handshake are reset when either domain is in reset. After a reset the slave holds each
+access with wait states until its synchronized acknowledges read idle. The address-phase registers
+load whenever ``ahb_hready`` is high and are not cleared by the slave's delayed internal reset, so
+the first access after ``hresetn`` rises is captured and performed.
+
+In mode ``func`` each crossing path is bounded by a maximum delay of one destination clock period
+and its hold check is cut. The written reason is that the handshake samples the held data only
+after two synchronizer stages. These exceptions stand in the functional constraints only.
+
+
+Counters
+--------
+
+There are 56 counters of 32 bits. They are read only, wrap, and are cleared by the main reset.
+The fastest counters rise by up to four a cycle, so at 1.0 GHz a counter wraps after at least
+2^32 / 4 cycles, about 1.07 s, and software reads them far more often than that.
+
+They sit in five ``msr_counters`` instances near what they count. Slice L holds the 13 counters of
+its lane (``CHILD_IN``, ``CHILD_DROP`` and ``CHILD_PARITY`` of its four children and
+``CHECK_FAIL[L]``), and the west column holds the four parent counters (``PARENT_IN``,
+``PARENT_PARITY``, ``UP_DROP`` and ``PARENT_OUT``). A read goes through a registered read tree, one
+register in each slice and one at the collector in the west column, on the counter read bus. Each
+counter register is clock gated through ``msr_clock_gate``, and the enable includes the synchronous
+reset, so a counter is cleared even if it has no event during the reset.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Pins
+   * - ``u_lane[L].u_bank[B].u_ram``, L and B 0 to 3
+     - ``fakeram7_256x32`` (1RW)
+     - 8.36 x 42.0
+     - left edge, M4
+   * - ``u_parent_rx.u_buffer.u_ram``, ``u_parent_tx.u_buffer.u_ram``
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8.36 x 28.0
+     - left edge, M4
+
+Bank B of each lane holds tags 256B to 256B+255. A lookup enables only its own bank, and a write
+enables bank ``tag[9:8]`` in all four lanes. The macros block M1 to M4 only, so M5 to M7 can cross
+them.
+
+The kit's views of both macros are typical only. The SRAM paths therefore carry a 10% derate in
+timing, and all figures that rest on these views is an estimate. The typical read access is
+218 ps and the setup of the inputs 50 ps, so with the derate we plan on 240 ps and 55 ps. The 64x64
+model shipped with the kit has the wrong ports, so we use our own simulation model, written from the
+pins of the LEF (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``, ``rclk``,
+``ren_in``, ``raddr_in``, ``rdata_out``). Both of its clocks are ``clk`` and the write mask is all
+ones. Read data appear after the read edge, and a word written in an earlier cycle reads back.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 30 ps, 8 ps
+     - everything but the AHB-Lite slave, at SS 0.63 V 100 C with OCV, hold also at FF
+   * - ``hclk``
+     - 2.0 ns
+     - 60 ps, 8 ps
+     - AHB-Lite slave and the ``hclk`` ends of the crossings, asynchronous to ``clk``
+
+``rst_n`` resets the main domain and ``hresetn`` the fabric domain. Each domain has one reset
+synchronizer (``msr_reset_sync``) with two parts.
+
+* Two flops with asynchronous clear, released synchronously, give ``port_enable``. It falls at once
+  when the reset input falls and rises two edges after the reset input rises. These two flops are
+  not scan flops, because no ASAP7 scan flop has an asynchronous clear.
+* Two further plain flops after them give ``reset``, the active-high synchronous reset. It is
+  asserted two edges after ``port_enable`` falls and released two edges after it rises.
+
+``port_enable`` is used only to AND the ready and valid outputs of the links (``child_in_ready``,
+``child_out_valid``, ``parent_in_ready``, ``parent_out_valid``) and the matching accept terms, so
+that no port takes or offers a transfer from the moment the reset input falls. Ready and valid
+leave registers, and without this AND a registered ready could stay high for up to a cycle after
+the reset was asserted and take a transfer into logic that is being reset. The path from these
+flops to the ports gets a maximum delay constraint with its written reason.
+
+On ``hclk``, ``ahb_hreadyout`` and ``ahb_hresp`` are held at 1 and 0 while ``hresetn`` is low, as
+AHB-Lite requires. This hold must end at the first ``hclk`` edge after ``hresetn`` rises, because
+an access can be captured at that edge and must then get wait states. ``port_enable`` rises one
+edge too late for that, so the hold is taken from the first, asynchronously cleared stage of the
+fabric reset synchronizer.
+
+``reset`` drives all other registers, all clock gate enables, the table write strobe path and
+the decision to answer an AHB access with ERROR. Its assertion is therefore synchronous and timed
+like any register path, and all registers of a domain see it in the same cycle. This matters for
+the table write. If the asynchronous reset reached the four lanes' write strobes directly, they
+could see it in different cycles and the four table copies could differ. With the two further
+flops, all four copies are written or none.
+
+Each domain learns of the other's reset through a ``msr_sync`` of the other domain's ``reset``,
+ORed with its own, and uses the result only for its end of the crossings.
+
+**Main reset alone.** From the moment ``rst_n`` falls, no link takes or offers a transfer. Two
+edges later the queues, pipeline registers and counters of the main domain are cleared, so the
+events inside the block is lost without being counted. The tables keep their contents. The fabric
+domain goes on, and the slave answers all accesses with ERROR while it sees the main domain in
+reset. The ready outputs rise again once the logic behind them is out of reset, about five edges
+after ``rst_n`` rises.
+
+**Fabric reset alone.** While ``hresetn`` is low the slave holds ``ahb_hreadyout`` high and
+``ahb_hresp`` at OKAY, as AHB-Lite requires, and the master issues only IDLE. The main domain goes
+on routing and counting, and the tables keep their contents. A table write caught by ``hresetn`` is
+performed in all four copies or in none, because it is issued by a single register load in the west
+column. After ``hresetn`` rises, the slave holds the first access with wait states until its own
+state is out of reset and the acknowledges read idle, and then performs it.
+
+
+Modes and scan
+--------------
+
+There are two modes, each with its own constraints. In mode ``func`` the clocks run at 1.0 ns and
+2.0 ns and are asynchronous, and ``scan_en`` is low. The crossing and reset exceptions described
+above apply only in this mode. In mode ``shift`` both clocks come from the tester at 10 ns and are
+timed together as one synchronous pair, ``scan_en`` is 1, and the clocks keep their names ``clk``
+and ``hclk``. All paths between the two clocks, scan hops included, is then timed for setup and
+hold.
+
+Every flop except the four of each reset synchronizer is a scan flop, about 11,500 in all. They are
+stitched by location after a first global placement into 16 chains from ``scan_in[k]`` to
+``scan_out[k]``, about 720 flops each, within 10% of each other. A shift load therefore takes about
+720 cycles, or 7.2 us at 100 MHz. No chain ends on the first stage of a synchronizer. Where a chain
+passes between ``hclk`` and ``clk`` flops a lockup latch is placed at the change. This is needed
+because the ``clk`` tree is much longer than the small ``hclk`` tree (about 300 ps against 100 ps
+of insertion), so a hop from an ``hclk`` flop to a ``clk`` flop would otherwise miss hold by about
+150 ps in shift. Queue entries, output registers and counters are clock gated through
+``msr_clock_gate``, whose test enable is ``scan_en``, so the gated flops shift too.
+
+
+Floorplan
+---------
+
+The outline is a 3:1 rectangle of about 300 x 100 um of core, placed between the two core rows of
+the cluster. Its derivation is under Budgets. The final outline is fixed at RTL freeze from the
+first synthesis at the chosen egress depth.
+
+From west to east it holds a west column about 30 um wide and four lane slices of about 67.5 um,
+one for each lane in order. The west column holds the parent link, both parent buffers (stacked at
+mid height, mirrored so that their pins face east), the AHB-Lite slave, the crossings, the
+scheduler and the up merge.
+
+Each slice has three bands.
+
+* The north band holds the egress queues of its north children 2L and 2L+1.
+* The middle band holds the four banks and the lane logic.
+* The south band holds the egress queues of its south children 8+2L and 9+2L.
+
+In the middle band the banks are placed from west to east as B0 (mirrored, pins east), a channel,
+B1 and B2 back to back (B1 pins west, B2 mirrored with pins east), a channel, and B3 (pins west).
+Each channel therefore faces the pins of two banks and holds the arbiter, ingress queues, bank
+multiplexer and lane registers. The four banks take 4 x 8.36 = 33.4 um of the slice's width, which
+leaves about 17 um for each channel. The banks are 42 um tall, so the middle band is about 46 um
+with halos and each of the other bands about 27 um. Macros sit on the placement grid with halos.
+
+Each lane's channel logic is held in a placement region over its two channels, which also keeps
+unrelated logic out. A soft blockage is not used there, because the global placer treats it as
+blocked and would push the lane logic out of its own channels.
+
+Child pins are spread evenly over the north edge (children 0 to 7) and the south edge (8 to 15),
+in core order from west to east, so the pins of each child lie over its own egress queue. Each
+child has 68 pins (33 in each direction plus the two ready bits), which gives about 0.5 um of pitch
+over its half slice. The parent link, AHB-Lite, resets and scan ports are on the west edge. The
+clock pin ``clk`` is at the southwest corner, where the cluster spine ends. Signals use M1 to M7
+and power uses M8 and M9 only.
+
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. A trunk of SLVT buffers on M6 and M7 runs to the centre of
+the middle band, about 200 um of wire, and an H-tree from there feeds the four slices and the west
+column. The SRAMs hang on the same tree as the registers and not on a tree of their own, so the
+bank address and entry registers see the bank clock with no added skew.
+
+We plan insertion at about 250 ps at SS (about 90 ps for the trunk in three buffered segments,
+about 80 ps for the H-tree branches to the slices and bands, and about 80 ps for the leaf buffers
+and local nets), against the limit of 350 ps, and skew under 80 ps. The H-tree from the centre
+balances the far east queues with the near ones, although they sit farthest from the clock entry.
+These figures are estimates until the clock tree is built.
+
+``hclk`` has its own small tree in the west column, with about 100 ps of insertion.
+
+
+Power grid
+----------
+
+Power uses M8 and M9 only, with the supply pins on M9, so M1 to M7 stay free for signals. The
+cells' own rails reach the M8 and M9 mesh through via stacks at a pitch of about 10 um. Each SRAM's
+M4 supply stripes (every 0.77 um along the macro's height) reach the M9 straps through V4 to V8
+stacks.
+
+The static drop is estimated per bank. A bank takes 3 mW at 0.63 V, which is 4.8 mA. About 100
+stacks share it, 48 uA each. A V4 to V8 stack has about 46 ohm (11.8, 11.8, 8.2, 8.2 and 6.3 ohm
+for V4 to V8 in the kit's extraction values), so it drops about 2.2 mV. The rails between stacks
+add under 1 mV. The estimate is therefore 1 to 3 mV per rail against the limit of 12.6 mV (2% of
+0.63 V). For the analysis we add 3 mW per bank and 4 mW per parent buffer at full rate, as the
+customer's requirements give them, and these figures are estimates. The 2% is the share of this
+block, because at chip level the drops of the levels add.
+
+
+Long buses
+----------
+
+The bus plan is kept in the repository as data. The flow reads it to set each bus's layers, and a
+script measures each bus's routed length by layer, of which at least 80% must be on its pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 26 18
+
+   * - Bus
+     - Width
+     - From, to
+     - Stations
+     - Layers
+   * - lane result
+     - 4 x (event 32, mask 16, valid)
+     - each lane to all 16 egress queues
+     - lane result register
+     - M6 east-west spine in the middle band, M7 taps north and south
+   * - parent dispatch
+     - 2 x 33
+     - west column to the four lanes
+     - receive buffer read data register, lane parent-slot register
+     - M6, M7
+   * - up
+     - 4 x 33
+     - each lane to the west column
+     - lane result register, up station
+     - M6, M7
+   * - table write
+     - tag 10, entry 32, strobe
+     - west column to the 16 banks
+     - write register, one register at each lane
+     - M6, M7
+   * - counter read
+     - 32 and select
+     - slices to the west column
+     - one register per slice and at the collector
+     - M4, M5
+   * - child link
+     - 34 each way
+     - pins to the lane (in) and to the egress queue (out)
+     - port registers
+     - M5, M4
+
+Repeaters are placed by repair during placement.
+
+
+Budgets
+-------
+
+**Flops.** At depth 8 the egress queues hold 16 x 9 x 32 = 4,608 flops with their output
+registers. The ingress queues hold 16 x 4 x 32 = 2,048 and their pointers, about 2,100. The
+counters take 56 x 32 = 1,792, about 1,800. The lanes and the parent path (pipeline registers,
+up stations, merge queue, scheduler and slave) take about 2,700, and the crossings and the 128
+slot-1 valid bits about 300. The total is about 11,500.
+
+**Cells.** About 50,000. The egress queues dominate, because each place needs a four-way write
+select besides its 32 flops. One entry of depth costs about 130 cells per queue, or about 2,100
+cells and 330 um2 over the 16 queues, so the range of 4 to 12 moves the total by about 8,000 cells
+each way from depth 8. The depth is set at the first synthesis to come nearest to 50,000 cells.
+
+**Area.** A scan flop (``SDFHx1_ASAP7_75t_R``) is 0.3645 um2, so 11,500 flops take about
+4,200 um2. The other 38,500 cells average about 0.09 um2 (a ``NAND2x1`` is 0.087 um2) and take
+about 3,500 um2. With the clock gates that is about 7,700 um2, and we plan 8,000 um2 to leave room
+for hold buffers and repair. The macros take
+16 x 8.36 x 42.0 + 2 x 8.36 x 28.0 = 6,086 um2. At 47% utilization the core needs
+(8,000 + 6,086) / 0.47 = 30,000 um2, which is 300 x 100 um at 3:1.
+
+**Slices.** A slice of 67.5 x 100 um has 6,750 um2. Its banks take 1,405 um2 and its share of the
+cells about 1,800 um2, which is the same 47%.
+
+**Lane result wire.** The longest lane result path runs from a lane's channel to the far egress
+queue, at most the full 300 um. On M6 it is buffered in three segments of 100 um, each with about
+10 ps of wire (1.2 kohm and 18 fF in the kit's extraction values) and about 40 ps of buffer at SS,
+so the wire costs about 150 ps. The cycle from the lane result register is then about 60 ps of
+clock to output, 150 ps of wire, about 350 ps of keep and select logic in the egress queue, and
+60 ps of setup and uncertainty, about 620 ps of the 1,000 ps. The dispatch, up and table write buses run at most
+about 250 um from the west column to lane 3 and have less logic at their ends.
+
+**Table read.** The bank read access of 240 ps (derated), about 120 ps for the bank multiplexer and
+the check, and 60 ps of setup and uncertainty take about 420 ps of the cycle. This is an estimate on
+the typical SRAM views.
+
+**Lane grant.** The arbiter works on registered requests (ingress occupancy, the parent-slot
+register and the write register) and its own round-robin pointer, and drives the bank address
+register and the bank's address pins (55 ps setup with the derate) within one cycle.
+
+**Port budgets.** The external delays (400 ps on the child links and 550 ps on the parent link of
+the 1,000 ps cycle, and 1.0 ns on AHB-Lite of the 2.0 ns ``hclk`` cycle) count from the mean clock
+arrival at the port registers. A child input thus has about 550 ps for its input buffer and wire
+after 30 ps of uncertainty and setup, and its ingress queue lies at most about 60 um from its pins.
+A parent input has about 400 ps for the 30 um column. An output has 570 ps (child) or 420 ps
+(parent) from the clock, and the output registers sit beside their pins. The one long path to the
+ports is ``port_enable``, which runs about 300 um from the reset synchronizer in the west column
+to the far child ports, about 150 ps buffered. AHB-Lite has about 940 ps on each side after the
+60 ps of uncertainty. Hold with a minimum external delay of 0 is closed by repair at the FF corner.
+
+**Threshold voltage.** SLVT is used for the clock trunk and for repair of the worst paths, and is
+held to 28% of cells. LVT is not restricted.
