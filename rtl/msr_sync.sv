@@ -1,0 +1,31 @@
+// Flop chain synchronizer, clocked by the destination domain
+
+module msr_sync #(
+  parameter int STAGES = 2,
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < STAGES; s++) begin
+        stage[s] <= '0;
+      end
+    end
+    else begin
+      stage[0] <= data_in;
+      for (int s = 1; s < STAGES; s++) begin
+        stage[s] <= stage[s-1];
+      end
+    end
+  end
+
+  assign data_out = stage[STAGES-1];
+
+endmodule
