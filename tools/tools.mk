@@ -1,0 +1,34 @@
+# Tool commands and options, included by the top Makefile
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Lint of the RTL, with the models of the kit's cells and macros taken as given
+LINT = gatesyn lint --rules chip --portable --top msr \
+  --ours tb/models/ICGx1_ASAP7_75t_R.v --ours tb/models/fakeram7_256x32.v --ours tb/models/fakeregfile_64x64.v
+
+# Testbench runs of design.json in the simulator
+BENCH = python3 tools/bench.py --threads $(THREADS)
+
+# Router, for the floorplan and placement of flow/flow.mk
+OPENROAD_EXE := $(shell command -v laypnr)
+
+# Equivalence check: reference without the scan outputs, job file, run
+# The Liberty is what tools/synth.tcl reads.
+ASAP7_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBERTY = $(foreach vt,LVT RVT SLVT,\
+  $(ASAP7_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIBERTY_DIR)/fakeram7_256x32.lib $(ASAP7_LIBERTY_DIR)/fakeregfile_64x64.lib
+EQUIVALENCE_REFERENCE = gatesyn ref --top msr --threads $(THREADS) --remove-port scan_out \
+  $(addprefix --lib ,$(EQUIVALENCE_LIBERTY))
+EQUIVALENCE_JOB = tclsh tools/equivalence_job.tcl
+EQUIVALENCE_RUN = eqcheck --config job.yaml
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
