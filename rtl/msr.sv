@@ -6,7 +6,7 @@
 // crossings, and the scheduler that interleaves parent dispatch with table writes.
 
 module msr #(
-  parameter int EGRESS_DEPTH = 8
+  parameter int EGRESS_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,92 @@
+# Cormorant-MSR build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+# A fresh checkout has no build link, so build/ starts as a plain folder.
+$(shell test -e build || mkdir -p build)
+BUILD := $(realpath build)
+
+include tools/tools.mk
+include flow/flow.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+EGRESS_DEPTH ?= $(shell sed -n 's/^ *parameter int EGRESS_DEPTH *= *\([0-9]*\).*/\1/p' rtl/msr.sv)
+ifeq ($(EGRESS_DEPTH),)
+$(error EGRESS_DEPTH is neither given nor found as the parameter default in rtl/msr.sv)
+endif
+
+SYNTH_DIR := $(CURDIR)/build/synth
+SYNTHESIZED_NETLIST := $(SYNTH_DIR)/msr.v
+PLACED_NETLIST := $(PLACE_DIR)/msr_placed.v
+PLACED_DEF ?= $(PLACE_DIR)/msr_global.def
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+SIGNOFF = signoff run signoff/msr.toml -j $(THREADS)
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: lint bench synth equivalence early ci FORCE
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and settings. It is rewritten only when that hash
+# changes, so a long stage runs again after a change of content, never of dates alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Lint
+lint:
+	$(LINT) -G EGRESS_DEPTH=$(EGRESS_DEPTH) $(RTL)
+
+# Testbench
+bench:
+	$(BENCH) build/bench
+
+# Synthesis
+synth: $(SYNTHESIZED_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk constraints/msr_func.sdc /opt/signoff/sdc.tcl,EGRESS_DEPTH=$(EGRESS_DEPTH) $(SYNTHESIS_VERSION))
+
+$(SYNTHESIZED_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTHESIZE) $(EGRESS_DEPTH) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/msr.summary.txt
+
+# Equivalence of the last netlist with the RTL
+# That is the placed netlist with its scan flops once the flow has written it, else the
+# synthesized one. The check runs in a real folder, with its inputs one folder below.
+EQUIVALENCE_NETLIST = $(firstword $(wildcard $(PLACED_NETLIST)) $(SYNTHESIZED_NETLIST))
+
+equivalence: $(EQUIVALENCE_DIR)/passed
+
+$(EQUIVALENCE_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(EQUIVALENCE_NETLIST) $(SYNTHESIZED_NETLIST) tools/equivalence_job.tcl tools/tools.mk,EGRESS_DEPTH=$(EGRESS_DEPTH) $(EQUIVALENCE_NETLIST) $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION))
+
+$(EQUIVALENCE_DIR)/passed: $(SYNTHESIZED_NETLIST) $(EQUIVALENCE_DIR)/inputs.sha256
+	rm -rf $@ $(EQUIVALENCE_DIR)/in
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(EQUIVALENCE_REFERENCE) -G EGRESS_DEPTH=$(EGRESS_DEPTH) --findings $(EQUIVALENCE_DIR)/in/ref.findings \
+	  -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	$(EQUIVALENCE_JOB) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR) $(EQUIVALENCE_LIBERTY)
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -h "Verdict" $(EQUIVALENCE_DIR)/run.log
+	echo "$(EQUIVALENCE_NETLIST)" > $@
+
+# Constraints and taps on the placed layout
+early:
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff_early
+
+# Continuous integration, stage by stage in this order
+ci:
+	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
+	$(MAKE) lint
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+
+FORCE:
