@@ -18,14 +18,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "msr_tb",
-    "files": ["tb/msr_model.sv", "tb/msr_tb.sv"],
+    "files": [
+      "tb/msr_model.sv",
+      "tb/msr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -39,14 +60,29 @@
       "+test=table_write",
       "+test=up_merge",
       "+test=errors",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=arbitration"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/msr_model.sv",
-  "macros": ["fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/msr_func.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/msr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
