@@ -14,8 +14,8 @@ clock ``hclk`` runs at 500 MHz, is asynchronous to ``clk`` and clocks the AHB-Li
 clock has its own active-low reset.
 
 The one parameter is ``EGRESS_DEPTH``, the number of entries of each egress queue, not counting
-the queue's output register. It is 8 by default and may be set from 4 to 12. It changes how many
-copies a stalled child can hold before copies are dropped, and nothing else at the ports.
+the queue's output register. It is 11, chosen at the first synthesis, and may be set from 4 to 12.
+It changes how many copies a stalled child can hold before copies are dropped, and nothing else at the ports.
 
 
 Ports
@@ -499,7 +499,7 @@ in a cycle, so an egress queue can receive up to four copies at one edge. They a
 order 0 to 3 and leave the child link in that order. When fewer places are free than copies
 arrive, the copies of the lower lanes are kept and the rest are dropped and counted in
 ``CHILD_DROP``. A place freed by an output transfer at the same edge counts as free. For example,
-with ``EGRESS_DEPTH`` 8, a queue that holds 8 events, whose child does not take one at that edge,
+with ``EGRESS_DEPTH`` 11, a queue that holds 11 events, whose child does not take one at that edge,
 and that receives copies from lanes 0, 2 and 3 keeps the copy of lane 0 and drops two.
 
 **Order.** Events from one source to one destination keep their order. All events of a child

@@ -306,7 +306,7 @@ Queues
 registered from the occupancy the queue will have after the current edge, so a child that is
 granted as fast as it sends does not see ready fall.
 
-**Egress.** Each child has a queue of ``EGRESS_DEPTH`` entries (8 by default, 4 to 12 accepted)
+**Egress.** Each child has a queue of ``EGRESS_DEPTH`` entries (planned at 8, 4 to 12 accepted, and set to 11 at the first synthesis)
 and an output register, in the north or south band next to its own pins. It takes up to
 four copies a cycle from the four lane result registers in lane order and sends one a cycle. A copy
 that finds the queue empty goes straight into the output register. The entries form a ring with
@@ -616,6 +616,9 @@ slot-1 valid bits about 300. The total is about 11,500.
 select besides its 32 flops. One entry of depth costs about 130 cells per queue, or about 2,100
 cells and 330 um2 over the 16 queues, so the range of 4 to 12 moves the total by about 8,000 cells
 each way from depth 8. The depth is set at the first synthesis to come nearest to 50,000 cells.
+That synthesis gave 42,502 cells at depth 8, 49,087 at depth 11 and 51,207 at depth 12, so the
+depth is 11 (run record of the first synthesis). At depth 11 the egress queues hold 16 x 12 x 32 = 6,144 flops and
+the design about 13,000.
 
 **Area.** A scan flop (``SDFHx1_ASAP7_75t_R``) is 0.3645 um2, so 11,500 flops take about
 4,200 um2. The other 38,500 cells average about 0.09 um2 (a ``NAND2x1`` is 0.087 um2) and take
