@@ -1,0 +1,82 @@
+# Floorplan and placement of msr through the ORFS flow
+# Include from the top Makefile after the tools' make include, which sets OPENROAD_EXE.
+
+FLOW_MAKEFILE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+MSR_ROOT ?= $(abspath $(FLOW_MAKEFILE_DIR)..)
+FLOW_HOME ?= /opt/orfs/flow
+PLACE_DIR ?= $(MSR_ROOT)/build/place
+NUM_CORES ?= $(or $(THREADS),4)
+
+PLACE_RESULTS = $(PLACE_DIR)/results/asap7/msr/base
+PLACE_CONFIG = $(MSR_ROOT)/flow/config.mk
+PLACE_SCRIPTS = $(wildcard $(MSR_ROOT)/flow/*.tcl) $(PLACE_CONFIG)
+
+# The netlist and SDC are copied in by hand and marked old, or every call would redo every stage
+ORFS = cd $(PLACE_DIR) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PLACE_CONFIG) \
+  WORK_HOME=$(PLACE_DIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+  -o $(PLACE_RESULTS)/1_2_yosys.v -o $(PLACE_RESULTS)/1_2_yosys.sdc
+ORFS_VARIABLES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PLACE_CONFIG) WORK_HOME=$(PLACE_DIR)
+orfs_value = $(shell $(ORFS_VARIABLES) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+SYNTH_NETLIST := $(call orfs_value,SYNTH_NETLIST_FILES)
+FLOW_SDC := $(call orfs_value,SDC_FILE)
+PLACE_LEFS = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
+PLACE_LIBS = $(call orfs_value,SLOW_LIB_FILES)
+PLACE_HALO = $(call orfs_value,MACRO_ROWS_HALO_X)
+PLACE_LAYERS = $(call orfs_value,MIN_ROUTING_LAYER) $(call orfs_value,MAX_ROUTING_LAYER)
+
+WRITE_VIEWS = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(MSR_ROOT)/flow/write_views.tcl
+OPEN_ROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: floorplan place detail_place picture check_place check_detail_place
+
+$(PLACE_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(PLACE_RESULTS)
+	cp $< $@
+
+# The flow leaves scan_en free, so that its net gets a buffer tree and the scan paths are timed
+$(PLACE_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(PLACE_RESULTS)
+	printf 'set ::scan_enable_free 1\nsource %s\n' $< > $@
+
+# Floorplan: outline, scan flops, pins, macros, lane regions, taps and power grid
+floorplan: $(PLACE_DIR)/msr_floorplan.def
+
+$(PLACE_RESULTS)/2_floorplan.odb: $(PLACE_RESULTS)/1_2_yosys.v $(PLACE_RESULTS)/1_2_yosys.sdc $(PLACE_SCRIPTS)
+	$(ORFS) do-1_synth do-floorplan
+
+$(PLACE_DIR)/msr_floorplan.def: $(PLACE_RESULTS)/2_floorplan.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(WRITE_VIEWS)
+
+# Global placement, timing driven, with the repair of slew, capacitance and fanout
+place: $(PLACE_DIR)/msr_global.def check_place
+
+$(PLACE_RESULTS)/3_4_place_resized.odb: $(PLACE_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+$(PLACE_DIR)/msr_global.def: $(PLACE_RESULTS)/3_4_place_resized.odb
+	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(PLACE_DIR)/msr_placed.v $(WRITE_VIEWS)
+
+CHECK_FLOORPLAN = MSR_SDC=$(FLOW_SDC) MSR_LEFS="$(PLACE_LEFS)" MSR_LIBS="$(PLACE_LIBS)" \
+  MSR_HALO=$(PLACE_HALO) MSR_ROUTING_LAYERS="$(PLACE_LAYERS)" $(OPEN_ROAD) $(MSR_ROOT)/scripts/check_floorplan.tcl
+
+check_place: $(PLACE_DIR)/msr_global.def
+	MSR_DEF=$< MSR_STAGE=global $(CHECK_FLOORPLAN)
+
+# Detailed placement
+detail_place: $(PLACE_DIR)/msr_placed.def check_detail_place
+
+$(PLACE_RESULTS)/3_place.odb: $(PLACE_RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(PLACE_DIR)/msr_placed.def: $(PLACE_RESULTS)/3_place.odb
+	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(PLACE_DIR)/msr_placed.v $(WRITE_VIEWS)
+
+check_detail_place: $(PLACE_DIR)/msr_placed.def
+	MSR_DEF=$< MSR_STAGE=detailed $(CHECK_FLOORPLAN)
+
+# Picture of the placed block for the README
+picture: $(MSR_ROOT)/doc/placement.png
+
+$(MSR_ROOT)/doc/placement.png: $(PLACE_DIR)/msr_placed.def $(MSR_ROOT)/scripts/picture.tcl
+	MSR_DEF=$< MSR_PICTURE=$@ MSR_LEFS="$(PLACE_LEFS)" QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) $(MSR_ROOT)/scripts/picture.tcl
