@@ -41,6 +41,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n hresetn}
 
+# Hierarchy
+# Cells keep their module path in the flat netlist, so that the lane regions of the floorplan
+# can find a lane's combinational logic as well as its registers.
+set_keep_hierarchy -all -across
+
 # Design
 read_rtl -top msr -parameter EGRESS_DEPTH=$egress_depth $sources
 read_sdc -read_dir /opt/signoff [file join $root constraints msr_func.sdc]
@@ -58,7 +63,7 @@ if {[llength $clock_gates]} {
 synthesize -stages $out_dir/stages
 
 # Results
-write_netlist $out_dir/msr.v
+write_netlist -flat -paths $out_dir/msr.v
 report_results > $out_dir/msr.results.rpt
 report_cell_usage -flat > $out_dir/msr.cells.rpt
 report_estimate > $out_dir/msr.estimate.rpt

@@ -32,3 +32,6 @@ EQUIVALENCE_REFERENCE = gatesyn ref --top msr --threads $(THREADS) --remove-port
 EQUIVALENCE_JOB = tclsh tools/equivalence_job.tcl
 EQUIVALENCE_RUN = eqcheck --config job.yaml
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Bus layers, set by the router's per-net command before global placement
+export PRE_GLOBAL_PLACE_TCL = $(CURDIR)/tools/bus_layers.tcl
