@@ -8,6 +8,7 @@ $(shell test -e build || mkdir -p build)
 BUILD := $(realpath build)
 
 include tools/tools.mk
+include tools/xcheck.mk
 include flow/flow.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -22,7 +23,7 @@ PLACED_NETLIST := $(PLACE_DIR)/msr_placed.v
 PLACED_DEF ?= $(PLACE_DIR)/msr_global.def
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 SIGNOFF = signoff run signoff/msr.toml -j $(THREADS)
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: lint bench synth equivalence early ci FORCE
 
@@ -88,5 +89,45 @@ ci:
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
+
+# Control outputs known after reset
+# The testbench starts from X in four states, on the RTL and on the netlist with the kit's cell
+# models, which exist for RVT only and are repeated for LVT and SLVT under build/.
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_BENCH := tests/msr_xcheck_tb.sv
+XCHECK_RTL ?= $(RTL)
+XCHECK_NETLIST ?= $(SYNTHESIZED_NETLIST)
+MACRO_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeregfile_64x64.v
+CELL_MODELS := $(XCHECK_DIR)/models/asap7_cells.v
+
+define xcheck_verdict
+	@tail -3 $(1)
+	@grep -qx 'XCHECK PASS' $(1) && ! grep -q 'XCHECK FAIL' $(1) || { echo "xcheck failed, see $(1)"; exit 1; }
+endef
+
+.PHONY: xcheck xcheck_rtl xcheck_netlist slvt
+
+xcheck: xcheck_rtl xcheck_netlist
+
+xcheck_rtl:
+	@mkdir -p $(XCHECK_DIR)
+	$(XCHECK_SIMULATE) --cache $(XCHECK_DIR)/cache_rtl $(addprefix -v ,tb/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)) \
+	  $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -20 $(XCHECK_DIR)/rtl.log; exit 1; }
+	$(call xcheck_verdict,$(XCHECK_DIR)/rtl.log)
+
+xcheck_netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
+	$(XCHECK_SIMULATE) $(XCHECK_NETLIST_OPTIONS) --cache $(XCHECK_DIR)/cache_netlist $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) \
+	  $(XCHECK_NETLIST) $(XCHECK_BENCH) > $(XCHECK_DIR)/netlist.log 2>&1 || { tail -20 $(XCHECK_DIR)/netlist.log; exit 1; }
+	$(call xcheck_verdict,$(XCHECK_DIR)/netlist.log)
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# SLVT share of the netlist and of the newest placed DEF
+newest_def = $(shell find build/ -mindepth 2 -maxdepth 7 -path '$(1)' -name '*.def' -printf '%T@ %p\n' 2>/dev/null | sort -n | tail -1 | cut -d' ' -f2)
+SLVT_INPUTS ?= $(SYNTHESIZED_NETLIST) $(or $(call newest_def,build/place*),$(call newest_def,build/*))
+
+slvt: $(filter $(SYNTHESIZED_NETLIST),$(SLVT_INPUTS))
+	python3 scripts/slvt_share.py $(SLVT_INPUTS)
 
 FORCE:
