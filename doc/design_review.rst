@@ -104,7 +104,8 @@ finding.
      - Two further plain flops after the reset synchronizer. Their output alone drives the
        synchronous resets, the table write strobe path and the AHB error decision, while the port
        outputs are gated by the asynchronously cleared stage.
-     - ``test=main_reset``, ``test=fabric_reset``
+     - ``test=main_reset``, ``test=fabric_reset``, and timing of the reset paths to the four
+       lanes' write registers (run record "Reset paths to the lane write registers")
    * - C2
      - The first AHB access after ``hresetn`` rises, sampled with ``ahb_hready`` high because
        another slave owned the previous data phase, could be missed while the slave was still in
