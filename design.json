@@ -61,7 +61,8 @@
       "+test=up_merge",
       "+test=errors",
       "+test=backpressure",
-      "+test=arbitration"
+      "+test=arbitration",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

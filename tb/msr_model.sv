@@ -218,6 +218,10 @@ package msr_model;
       value[index] += amount;
     endfunction
 
+    function void remove(int index);
+      value[index] -= 1;
+    endfunction
+
     function logic [31:0] expected(int index);
       return value[index][31:0];
     endfunction
@@ -277,6 +281,9 @@ package msr_model;
   // queue, which the block must have dropped, so drops are found by order alone and then checked
   // against CHILD_DROP and UP_DROP. A tag under a write of unknown outcome is routed to the union of
   // its old and new entries, and copies of such events are optional.
+  // For long counter runs the scoreboard can count only. It then tracks no copy, and counts each
+  // routed copy as dropped until it arrives, so the drop counts are exact once the block is quiet
+  // and an upper bound before.
   typedef struct {
     int source;
     logic [31:0] spike;
@@ -301,6 +308,7 @@ package msr_model;
     logic [31:0] alternative [int];
     int optional_serials [$];
     bit strict [PORTS];
+    bit count_only;
     longint unsigned drops [PORTS];
     int latency_max [3];
     int latency_min [3];
@@ -315,6 +323,7 @@ package msr_model;
       counts = new();
       next_serial = 0;
       serial_wrapped = 0;
+      count_only = 0;
       for (int port = 0; port < PORTS; port++) begin
         strict[port] = 0;
         drops[port] = 0;
@@ -422,6 +431,13 @@ package msr_model;
 
       if (result.children == 0 && !result.up) return;
 
+      if (count_only) begin
+        for (int port = 0; port < CHILDREN; port++)
+          if (result.children[port]) counts.add(CHILD_DROP + port);
+        if (result.up) counts.add(UP_DROP);
+        return;
+      end
+
       if (records.exists(serial))
         mismatch($sformatf("testbench reused serial %0d while it was in flight", serial));
       record.source = source;
@@ -473,8 +489,12 @@ package msr_model;
       int latency;
       logic [31:0] wanted;
 
-      output_cycles[port].push_back(cycle);
       if (port == PARENT) counts.add(PARENT_OUT);
+      if (count_only) begin
+        counts.remove((port == PARENT) ? UP_DROP : CHILD_DROP + port);
+        return;
+      end
+      output_cycles[port].push_back(cycle);
 
       if (!records.exists(serial)) begin
         mismatch($sformatf("%s received %08h, which no accepted event explains", port_name(port),

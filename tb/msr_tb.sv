@@ -88,17 +88,23 @@ module msr_tb;
 
   // Clocks
   // hclk runs 0.3% slower than twice the clk period, so the phase between the two clocks sweeps
-  // through every offset during a run instead of repeating one.
+  // through every offset during a run instead of repeating one. The fabric reset run has hclk 0.3%
+  // fast instead, because a reply of a fixed number of clk cycles can then end just after an hclk
+  // edge and cost one more hclk cycle. Its hresetn pulses of the shortest length need that case.
   initial begin
+    string run;
+    real hclk_half;
     period_ns = 1.0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    hclk_half = 1.003;
+    if ($value$plusargs("test=%s", run) && run == "fabric_reset") hclk_half = 0.997;
     clk = 1'b0;
     hclk = 1'b0;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(period_ns * 0.37);
-        forever #(period_ns * 1.003) hclk = ~hclk;
+        forever #(period_ns * hclk_half) hclk = ~hclk;
       end
     join_none
   end
@@ -182,9 +188,12 @@ module msr_tb;
   endfunction
 
   // Event makers
+  // The block passes the source field through unread, so it carries the child number mixed with
+  // the serial, and each of its bits takes both values from every child.
   function automatic logic [31:0] child_spike(int child, int tag, bit hop, bit bad_parity);
-    logic [3:0] core = child[3:0];
-    return make_spike(board.take_serial(), {hop, core}, tag[9:0], bad_parity);
+    logic [15:0] serial = board.take_serial();
+    logic [3:0] core = child[3:0] ^ serial[3:0];
+    return make_spike(serial, {hop, core}, tag[9:0], bad_parity);
   endfunction
 
   function automatic logic [31:0] parent_spike(int tag, bit bad_parity);
@@ -646,23 +655,40 @@ module msr_tb;
     end
   endtask
 
-  // A read during traffic returns the count at some edge between its address phase and its
-  // OKAY. Counts reach the counters a few cycles late, so the lower bound is taken 8 cycles early.
-  task automatic check_counter_during_traffic(int index);
+  // A read during traffic returns the count at some edge between its address phase and its OKAY.
+  // Counts reach the counters a few cycles late, so the window opens 8 cycles early. `slack` widens
+  // it downwards for counts that the model makes before their cause, at acceptance.
+  task automatic check_counter_window(int index, int slack);
     logic [31:0] value;
     ahb_item_t result;
     longint unsigned lowest;
     longint unsigned highest;
+    longint first;
     read_counter(index, value, result);
     if (!result.done || result.error) begin
       mismatch($sformatf("read of %s during traffic failed", counter_name(index)));
       return;
     end
-    lowest = (result.address_cycle < 8) ? 0 : count_history[(result.address_cycle - 8) % 128][index];
-    highest = count_history[(result.done_cycle - 1) % 128][index];
+    first = (result.address_cycle < 8) ? 0 : result.address_cycle - 8;
+    if (result.done_cycle - first > 120) begin
+      mismatch($sformatf("read of %s took %0d cycles", counter_name(index),
+                         result.done_cycle - result.address_cycle));
+      return;
+    end
+    lowest = count_history[first % 128][index];
+    highest = lowest;
+    for (longint c = first + 1; c < result.done_cycle; c++) begin
+      if (count_history[c % 128][index] < lowest) lowest = count_history[c % 128][index];
+      if (count_history[c % 128][index] > highest) highest = count_history[c % 128][index];
+    end
+    lowest = (lowest < slack) ? 0 : lowest - slack;
     if (value < lowest[31:0] || value > highest[31:0])
       mismatch($sformatf("%s read %0d during traffic, expected %0d to %0d", counter_name(index),
                          value, lowest, highest));
+  endtask
+
+  task automatic check_counter_during_traffic(int index);
+    check_counter_window(index, 0);
   endtask
 
   // Table contents
@@ -1272,6 +1298,58 @@ module msr_tb;
       cycles(20);
     end
     traffic_on = 0;
+
+    sweep_fabric_reset(fourteen_count);
+  endtask
+
+  // Phase of the current time in the clk period, 0 at a rising edge of clk
+  function automatic real clk_phase();
+    real position = ($realtime - 0.5 * period_ns) / period_ns;
+    return position - $floor(position);
+  endfunction
+
+  // A counter read is caught by the shortest hresetn pulse, and another read comes in the first
+  // hclk cycle after it. This is done at every phase of hclk against clk, in steps of 1% of the clk
+  // period. The second read must return its own counter and not the one of the read before.
+  task automatic sweep_fabric_reset(int fourteen_count);
+    int steps = 100;
+    for (int step = 0; step < steps; step++) begin
+      real target = real'((steps - (13 * step) % steps) % steps) / steps;
+      ahb_item_t caught;
+      ahb_item_t result;
+      logic [31:0] value;
+      bit caught_done = 0;
+
+      // The phase falls by 0.6% of the clk period at each hclk edge, so no step is passed over.
+      do @(posedge hclk); while (clk_phase() < target || clk_phase() >= target + 1.0 / steps);
+      fork
+        begin
+          ahb_single(ahb_item(0, COUNTER_BASE + 16'((CHILD_IN + 15) * 4)), caught);
+          caught_done = 1;
+        end
+      join_none
+
+      // fall in the data phase, rise just after the fourth edge
+      @(posedge hclk);
+      #(0.2 * period_ns);
+      hresetn = 1'b0;
+      wait (caught_done);
+      repeat (3) @(posedge hclk);
+      #(0.3 * period_ns);
+      hready_forced = 1'b1;
+      release_force = 1;
+      hresetn = 1'b1;
+
+      read_counter(CHILD_IN + 14, value, result);
+      if (result.address_cycle == 0)
+        mismatch("first access after a short hresetn was not sampled");
+      else if (!result.done || result.error)
+        mismatch($sformatf("read just after a short hresetn at phase %0.2f was not answered OKAY",
+                           target));
+      else if (value != fourteen_count)
+        mismatch($sformatf("CHILD_IN[14] read %0d just after a short hresetn at phase %0.2f, expected %0d",
+                           value, target, fourteen_count));
+    end
   endtask
 
   // Table writes under sustained parent traffic
@@ -1291,6 +1369,22 @@ module msr_tb;
     longint unsigned sent_window;
     int writes = 20;
     real lost;
+
+    // every address line of each bank in every lane's copy
+    board.set_strict(1);
+    for (int bank = 0; bank < 4; bank++) begin
+      int walk [$];
+      logic [31:0] walk_entries [$];
+      for (int line = 0; line <= 8; line++) begin
+        walk.push_back(bank * 256 + ((line == 0) ? 0 : 1 << (line - 1)));
+        walk_entries.push_back(make_entry(16'h1 << (line + bank), 1'b0, '0, 1'b1));
+      end
+      write_entries(walk, walk_entries);
+      @(negedge clk);
+      foreach (walk[i])
+        for (int lane = 0; lane < LANES; lane++) send_child(lane_children[lane], walk[i]);
+      wait_delivered();
+    end
 
     tags.push_back(even_tag);
     entries.push_back(even_entry);
@@ -1790,6 +1884,96 @@ module msr_tb;
     traffic_on = 0;
   endtask
 
+  // Counter run-up
+  // The count-only model counts a copy as dropped at acceptance, so the block's drop counters lag
+  // it by the copies still on their way, at most 256. A failed check is counted at the lookup, which
+  // comes up to a full ingress queue and the lane stages after acceptance.
+  function automatic int counter_slack(int index);
+    if ((index >= CHILD_DROP && index < CHILD_PARITY) || index == UP_DROP) return 256;
+    if (index >= CHECK_FAIL) return 32;
+    return 0;
+  endfunction
+
+  bit reading;
+  bit reader_done;
+
+  // All children and then one child of each lane send at full rate to stalled children. That drives
+  // every drop counter past 2^15, the other counters of every child past 2^8, and those of the four
+  // busy children, the lanes and the parent link past 2^14. All counters are read in turn meanwhile,
+  // so that their high bits are seen both low and high.
+
+  task automatic test_counters();
+    int heavy [4] = '{8, 10, 12, 14};
+    int routed [$];
+    int failing [$];
+    int parent_pool [$];
+    int tags [$];
+    logic [31:0] entries [$];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] entry;
+      routed.push_back(tag_at(lane, 240));
+      tags.push_back(routed[lane]);
+      entries.push_back(make_entry(16'hFFFF, 1'b1, 10'h1C0 + 10'(lane), 1'b1));
+      failing.push_back(tag_at(lane, 241));
+      entry = make_entry(16'h8421 << lane, 1'b1, 10'h0C0, 1'b0);
+      entry[28 + lane] ^= 1'b1;
+      tags.push_back(failing[lane]);
+      entries.push_back(entry);
+      parent_pool.push_back(tag_at(lane, 242));
+      tags.push_back(parent_pool[lane]);
+      entries.push_back(make_entry(16'hFFFF, 1'b0, '0, 1'b0));
+    end
+    write_entries(tags, entries);
+    board.count_only = 1;
+
+    reading = 1;
+    reader_done = 0;
+    fork
+      begin
+        int index = 0;
+        while (reading) begin
+          check_counter_window(index, counter_slack(index));
+          index = (index + 1) % COUNTERS;
+        end
+        reader_done = 1;
+      end
+    join_none
+
+    // every copy to a stalled child, four up copies a cycle, all children first
+    for (int c = 0; c < CHILDREN; c++) begin
+      child_ready_percent[c] = 0;
+      child_load[c] = 100;
+      child_tags[c].push_back(routed[lane_of(c)]);
+    end
+    bad_parity_percent = 100;
+    traffic_on = 1;
+    cycles(1600);
+    for (int c = 0; c < CHILDREN; c++) child_load[c] = 0;
+    for (int lane = 0; lane < LANES; lane++) child_load[heavy[lane]] = 100;
+    cycles(8000);
+
+    // entries that fail their check
+    for (int lane = 0; lane < LANES; lane++) begin
+      child_tags[heavy[lane]].delete();
+      child_tags[heavy[lane]].push_back(failing[lane]);
+    end
+    cycles(12000);
+
+    // the parent at its full rate beside them
+    parent_tags = parent_pool;
+    parent_load = 100;
+    parent_pair = 100;
+    cycles(10000);
+
+    traffic_on = 0;
+    reading = 0;
+    wait (reader_done);
+    for (int c = 0; c < CHILDREN; c++) child_ready_percent[c] = 100;
+    wait_quiet(64);
+    board.count_only = 0;
+  endtask
+
   initial begin : main
     int test_hash;
 
@@ -1870,6 +2054,7 @@ module msr_tb;
       "errors": test_errors();
       "backpressure": test_backpressure();
       "arbitration": test_arbitration();
+      "counters": test_counters();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
