@@ -9,6 +9,7 @@ BUILD := $(realpath build)
 
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/scan.mk
 include flow/flow.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -129,5 +130,32 @@ SLVT_INPUTS ?= $(SYNTHESIZED_NETLIST) $(or $(call newest_def,build/place*),$(cal
 
 slvt: $(filter $(SYNTHESIZED_NETLIST),$(SLVT_INPUTS))
 	python3 scripts/slvt_share.py $(SLVT_INPUTS)
+
+# Scan shift through every chain
+# The placed netlist by default, or another one of the same layout as SCAN_NETLIST. The chain
+# list is written by the stitching after global placement. The counts of scan flops and lockup
+# latches in the netlist must match the list, so that no flop is left out of the chains.
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PLACE_RESULTS)/scan_chains.txt
+SCAN_LOG = $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))).log
+
+.PHONY: scan_sim scan_sim_negative
+
+scan_sim: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_NETLIST) && test -f $(SCAN_CHAINS) || { echo "scan_sim: $(SCAN_NETLIST) or $(SCAN_CHAINS) is missing"; exit 1; }
+	$(SCAN_SIMULATE) --cache $(SCAN_DIR)/cache +scan_chains=$(SCAN_CHAINS) \
+	  +scan_flops=$$(grep -c '^ *SDFH' $(SCAN_NETLIST)) +scan_lockups=$$(grep -c '^ *DLL' $(SCAN_NETLIST)) \
+	  $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) $(SCAN_NETLIST) tests/msr_scan_tb.sv > $(SCAN_LOG) 2>&1 || { tail -20 $(SCAN_LOG); exit 1; }
+	@tail -3 $(SCAN_LOG)
+	@grep -qx 'SCAN PASS' $(SCAN_LOG) || { echo "scan_sim failed, see $(SCAN_LOG)"; exit 1; }
+
+# The same check must fail on a netlist with one hop cut
+scan_sim_negative:
+	@mkdir -p $(SCAN_DIR)
+	sed -f tests/cases/scan_cut_hop.sed $(SCAN_NETLIST) > $(SCAN_DIR)/cut_hop.v
+	@! $(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(SCAN_DIR)/cut_hop.v SCAN_CHAINS=$(SCAN_CHAINS) || { echo "scan_sim passed a netlist with a cut hop"; exit 1; }
+	@echo "scan_sim failed on the cut hop, as it must"
 
 FORCE:

@@ -22,7 +22,11 @@ all 26 items. Every faulty one ended with exit code 1, on the item meant:
    * - ``set_false_path -to [get_ports no_such_port]`` added to the SDC
      - ``constraints``: 1 name in the SDC matches nothing
    * - Output delays of ``child_out_valid`` and ``child_out_data`` taken out of the SDC
-     - ``check_setup``, and ``endpoints``: 512 unconstrained endpoints
+     - ``outputs``: 544 outputs without a delay or bound, and ``endpoints``: 512 unconstrained
+       endpoints (rerun on the stitched placement of the run record "Scan chains stitched after
+       global placement")
+   * - The SI connection of ``u_ahb_slave.held_index[0]`` taken out of the stitched DEF
+     - ``chains``: 13,003 of 13,053 stitched, chain 15 not reaching ``scan_out``
    * - Input delays of ``child_in_valid`` and ``child_in_data`` taken out of the SDC
      - ``inputs``: 528 inputs without a delay or bound, and ``endpoints``: 2048
 
@@ -36,5 +40,8 @@ Unchecked
 
 Inputs without an input delay pass when a set_max_delay bounds their paths (``rst_n``,
 ``hresetn``) or while they drive nothing (``scan_in`` before stitching), and the open scan inputs
-of unstitched flops are let go by name, as the early sign-off run does. The scan chains, their
-count and balance are not checked yet.
+of unstitched flops are let go by name, as the early sign-off run does. Only the resets and the
+scan ports may go without a port delay, and only while a set_max_delay bounds them. The chains
+are traced from each ``scan_in`` port through scan inputs, lockup latches and the buffers that
+repair put on a hop to a ``scan_out`` port; they must all arrive, hold every scan flop and lie
+within 10% of each other in length.

@@ -8,3 +8,4 @@ place-d8-density45,2026-12-21,3bfd986,detailed placement,8.3,0.0,-10.0,0.097,0,8
 place-d11,2026-12-21,f63624a,detailed placement,-15.8,-15.8,-9.9,0.097,0,9462,55266,"chosen depth 11; rst_n through port_enable to child_in_ready[7] 15.8 ps short, entry check path 2.9 ps to spare"
 check-negative,2026-12-21,3bfd986,floorplan check,,,,,,,,"rotated bank, overlapping banks, unconnected VDD, unmatched SDC name and missing output delays each fail the check"
 place-d11-buses,2026-12-21,f63624a,detailed placement,69.8,0.0,-9.6,0.098,0,9475,55502,"depth 11 with the planned buses on their layer pairs from global placement on"
+scan-stitch,2026-12-21,7865ad9,detailed placement,70.2,0.0,-6.2,0.098,0,9476,55506,"16 chains of 815 and 816 flops and 1 lockup latch, 69.8 ps without them; the floorplan check now traces the chains and accepts the scan ports under set_max_delay"

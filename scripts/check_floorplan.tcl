@@ -68,11 +68,29 @@ proc sta::sta_warn {id message} {
 }
 read_sdc $::env(MSR_SDC)
 result constraints [expr {[llength $::unmatched] == 0}] "[llength $::unmatched] names in the SDC match nothing"
-result check_setup [check_setup -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -verbose] \
-  "unclocked registers, outputs without delay, loops, generated clocks"
+result check_setup [check_setup -multiple_clock -no_clock -loops -generated_clocks -verbose] \
+  "unclocked registers, loops, generated clocks"
 
-# An input without an input delay passes while a set_max_delay bounds its paths, as for the
-# resets, or while it drives nothing, as the scan inputs before stitching.
+# Only the scan outputs may go without an output delay, and only while a set_max_delay bounds
+# them, as in functional mode.
+with_output_to_variable report {
+  check_setup -no_output_delay -verbose
+}
+set free_outputs {}
+set bounded_outputs 0
+foreach line [lrange [split [string trim $report] \n] 1 end] {
+  set name [string trim $line]
+  if {[string match scan_out* $name] && [llength [find_timing_paths -to [get_ports $name] -path_delay max]] > 0} {
+    incr bounded_outputs
+  } else {
+    lappend free_outputs $name
+  }
+}
+result outputs [expr {[llength $free_outputs] == 0}] \
+  "[llength $free_outputs] outputs without a delay or bound [lrange $free_outputs 0 3], besides $bounded_outputs under set_max_delay"
+
+# Only the resets and the scan inputs may go without an input delay, while a set_max_delay bounds
+# their paths; an input that drives nothing, as a scan input before stitching, passes too.
 with_output_to_variable report {
   check_setup -no_input_delay -verbose
 }
@@ -82,7 +100,7 @@ set bounded_inputs 0
 foreach line [lrange [split [string trim $report] \n] 1 end] {
   set name [string trim $line]
   set net [[$block findBTerm $name] getNet]
-  if {[llength [find_timing_paths -from [get_ports $name] -path_delay max]] > 0} {
+  if {[regexp {^(rst_n|hresetn|scan_in)} $name] && [llength [find_timing_paths -from [get_ports $name] -path_delay max]] > 0} {
     incr bounded_inputs
   } elseif {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     incr idle_inputs
@@ -93,7 +111,8 @@ foreach line [lrange [split [string trim $report] \n] 1 end] {
 result inputs [expr {[llength $free_inputs] == 0}] \
   "[llength $free_inputs] inputs without a delay or bound [lrange $free_inputs 0 3], besides $bounded_inputs under set_max_delay and $idle_inputs that drive nothing"
 
-# Scan inputs stay open until the chains are stitched, so they are the only endpoints let go
+# Scan inputs stay open until the chains are stitched, and the chain heads are bounded by
+# set_max_delay from the scan ports: these are the only endpoints let go
 with_output_to_variable report {
   check_setup -unconstrained_endpoints -verbose
 }
@@ -106,16 +125,19 @@ foreach inst [$block getInsts] {
 }
 set unconstrained {}
 set open_scan_inputs 0
+set bounded_endpoints 0
 foreach line [lrange [split [string trim $report] \n] 1 end] {
   set pin [string map {\\ {}} [string trim $line]]
   if {[dict exists $open_inputs $pin]} {
     incr open_scan_inputs
+  } elseif {[string match */SI $pin] && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]] > 0} {
+    incr bounded_endpoints
   } elseif {$pin ne ""} {
     lappend unconstrained $pin
   }
 }
 result endpoints [expr {[llength $unconstrained] == 0}] \
-  "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 3], besides $open_scan_inputs open scan inputs"
+  "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 3], besides $open_scan_inputs open scan inputs and $bounded_endpoints under set_max_delay"
 
 # Utilization
 # The outline gives 47% from the netlist, and placement repair adds its buffers on top.
@@ -436,6 +458,84 @@ foreach inst [$block getInsts] {
 }
 result scan_flops [expr {[llength $plain] == 0 && [llength $loose] == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $loose] enables not from scan_en"
+
+# Scan chains
+# Each chain is traced from its scan_in port through the scan inputs and lockup latches to a
+# scan_out port. Before stitching the scan inputs are open and this item is not judged.
+proc next_hop {net} {
+  # Repair may have put buffers or inverters on a hop, so they are passed through.
+  set front [list $net]
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return END
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend front $output
+        }
+      }
+    }
+  }
+  return NULL
+}
+if {$detailed || [llength [dict keys $open_inputs]] == 0} {
+  set lengths {}
+  set bad_chains {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set term [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    set length 0
+    set ended 0
+    for {set hop 0} {$net ne "NULL" && $hop < 20000} {incr hop} {
+      set inst [next_hop $net]
+      if {$inst eq "END"} {
+        set ended 1
+        break
+      }
+      if {$inst eq "NULL"} {
+        break
+      }
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr length
+      }
+      set output NULL
+      foreach name {QN Q} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set output [$iterm getNet]
+          break
+        }
+      }
+      set net $output
+    }
+    lappend lengths $length
+    if {!$ended} {
+      lappend bad_chains $chain
+    }
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set stitched [tcl::mathop::+ {*}$lengths]
+  result chains [expr {[llength $bad_chains] == 0 && $shortest > 0 && $longest <= 1.1 * $shortest && $stitched == $scan_flops}] \
+    "16 chains of $shortest to $longest scan flops, $stitched of $scan_flops stitched; not reaching scan_out: $bad_chains"
+}
 
 # Routing layers
 # Signals stay on M2 to the specification's top layer, and each planned bus keeps to it too.
