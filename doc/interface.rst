@@ -547,9 +547,10 @@ Reset at the ports
 ``rst_n`` resets the main domain and ``hresetn`` the fabric domain. Each may be asserted at any
 time, without regard to either clock, and each domain can be reset alone. ``rst_n`` may also be
 released at any time. ``hresetn`` is released after a rising edge of ``hclk``, as AHB-Lite
-specifies. Each reset must stay low
-for at least four cycles of its own clock, with that clock running, because the registers behind
-it are reset synchronously. The table keeps its contents through both resets.
+specifies. Each reset must stay low for at least four cycles of its own clock, and both clocks
+must run while either reset is low, because the registers behind it are reset synchronously and
+each domain clears its end of the crossings from a synchronized copy of the other domain's reset.
+The table keeps its contents through both resets.
 
 .. list-table::
    :header-rows: 1
