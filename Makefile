@@ -88,6 +88,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) detail_place
 	$(MAKE) equivalence
 	$(MAKE) early
 

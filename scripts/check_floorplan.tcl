@@ -295,7 +295,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
       incr buffers
     }
   }
-  set allowed [expr {$detailed ? 0 : 0.02 * $members}]
+  # Global placement keeps regions only loosely and legalization enforces them, so a few
+  # percent may stray before it; after detailed placement none may.
+  set allowed [expr {$detailed ? 0 : 0.05 * $members}]
   result "lane${lane}_region" [expr {[$region getRegionType] eq "EXCLUSIVE" && [llength $boxes] == 2 && $members > 0 && $outside <= $allowed && $strangers <= $allowed}] \
     "[$region getRegionType] over [llength $boxes] channels, $members lane cells, $outside outside it, $strangers cells of other logic and $buffers repair buffers in it"
 }
