@@ -35,3 +35,11 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Bus layers, set by the router's per-net command before global placement
 export PRE_GLOBAL_PLACE_TCL = $(CURDIR)/tools/bus_layers.tcl
+
+# Clock tree options of the router
+# Its own choice (RVT buffers, leaves at 37.5 ps) gave 9 levels and 438 ps of insertion at the
+# slow corner. SLVT buffers and leaves at 55 ps gave 325 ps. The skew bound leaves 20 ps of the
+# 80 ps limit to routing.
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -max_skew 60 -max_slew 55
