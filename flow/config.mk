@@ -38,3 +38,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MSR_ROOT)/flow/scan_stitch.tcl
+
+# Clock tree, routing and finishing
+include $(MSR_ROOT)/flow/route.mk

@@ -9,7 +9,12 @@ NUM_CORES ?= $(or $(THREADS),4)
 
 PLACE_RESULTS = $(PLACE_DIR)/results/asap7/msr/base
 PLACE_CONFIG = $(MSR_ROOT)/flow/config.mk
-PLACE_SCRIPTS = $(wildcard $(MSR_ROOT)/flow/*.tcl) $(PLACE_CONFIG)
+ROUTE_CONFIG = $(MSR_ROOT)/flow/route.mk
+CTS_SCRIPTS = $(MSR_ROOT)/flow/clock_tree_setup.tcl $(MSR_ROOT)/flow/clock_tree_repair.tcl
+FINAL_SCRIPTS = $(MSR_ROOT)/flow/final_setup.tcl
+PLACE_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(FINAL_SCRIPTS),\
+  $(wildcard $(MSR_ROOT)/flow/*.tcl)) $(PLACE_CONFIG)
+ROUTE_DIR ?= $(MSR_ROOT)/build/route
 
 # The netlist and SDC are copied in by hand and marked old, or every call would redo every stage
 ORFS = cd $(PLACE_DIR) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PLACE_CONFIG) \
@@ -29,6 +34,7 @@ WRITE_VIEWS = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(MSR_ROOT)/f
 OPEN_ROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: floorplan place detail_place picture check_place check_detail_place
+.PHONY: cts global_route route gds check_clock_tree check_clock_tree_negative layout_picture
 
 $(PLACE_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(PLACE_RESULTS)
@@ -80,3 +86,63 @@ picture: $(MSR_ROOT)/doc/placement.png
 
 $(MSR_ROOT)/doc/placement.png: $(PLACE_DIR)/msr_placed.def $(MSR_ROOT)/scripts/picture.tcl
 	MSR_DEF=$< MSR_PICTURE=$@ MSR_LEFS="$(PLACE_LEFS)" QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) $(MSR_ROOT)/scripts/picture.tcl
+
+# Clock tree, with the repair of setup and hold behind it
+cts: $(PLACE_DIR)/msr_cts.def
+
+$(PLACE_RESULTS)/4_cts.odb: $(PLACE_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(ROUTE_CONFIG)
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(PLACE_DIR)/msr_cts.def: $(PLACE_RESULTS)/4_cts.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(WRITE_VIEWS)
+
+# Global routing
+# It stops on overflow, so detailed routing starts only from a clean global route.
+global_route: $(PLACE_DIR)/msr_global_route.def
+
+$(PLACE_RESULTS)/5_1_grt.odb: $(PLACE_RESULTS)/4_cts.odb $(ROUTE_CONFIG)
+	$(ORFS) do-5_1_grt
+
+$(PLACE_DIR)/msr_global_route.def: $(PLACE_RESULTS)/5_1_grt.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(WRITE_VIEWS)
+
+# Detailed routing, antenna repair and filler cells
+route: $(PLACE_DIR)/msr_routed.def
+
+$(PLACE_RESULTS)/5_route.odb: $(PLACE_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PLACE_DIR)/msr_routed.def: $(PLACE_RESULTS)/5_route.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(WRITE_VIEWS)
+
+# Final report with extraction, and the merged GDS
+gds: $(ROUTE_DIR)/msr_final.def $(ROUTE_DIR)/msr_final.gds
+
+$(PLACE_RESULTS)/6_final.gds: $(PLACE_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(ROUTE_DIR)/msr_final.def $(ROUTE_DIR)/msr_final.gds &: $(PLACE_RESULTS)/6_final.gds
+	mkdir -p $(ROUTE_DIR)
+	cp $(PLACE_RESULTS)/6_final.def $(ROUTE_DIR)/msr_final.def
+	cp $(PLACE_RESULTS)/6_final.gds $(ROUTE_DIR)/msr_final.gds
+	cp $(PLACE_RESULTS)/6_final.spef $(ROUTE_DIR)/msr_final.spef
+
+# Insertion delay and skew of the main clock on the final layout, at three corners
+CLOCK_TREE_CHECK = MSR_LEFS="$(PLACE_LEFS)" MSR_SDC=$(FLOW_SDC) MSR_RC=$(call orfs_value,SET_RC_TCL) \
+  MSR_SLOW_LIBS="$(PLACE_LIBS)" MSR_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
+  MSR_TYPICAL_LIBS="$(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
+  $(OPEN_ROAD) $(MSR_ROOT)/scripts/clock_tree.tcl
+
+check_clock_tree: $(ROUTE_DIR)/msr_final.def
+	MSR_DEF=$< MSR_SPEF=$(ROUTE_DIR)/msr_final.spef $(CLOCK_TREE_CHECK)
+
+# The same check must fail with the tree buffers at the smallest size
+check_clock_tree_negative: $(ROUTE_DIR)/msr_final.def
+	sed -f $(MSR_ROOT)/tests/cases/clock_buffer_smallest.sed $< > $(ROUTE_DIR)/clock_negative.def
+	! MSR_DEF=$(ROUTE_DIR)/clock_negative.def MSR_SPEF=$(ROUTE_DIR)/msr_final.spef $(CLOCK_TREE_CHECK)
+
+# Picture of the routed block
+layout_picture: $(MSR_ROOT)/doc/layout.png
+
+$(MSR_ROOT)/doc/layout.png: $(ROUTE_DIR)/msr_final.def $(MSR_ROOT)/scripts/picture.tcl
+	MSR_DEF=$< MSR_PICTURE=$@ MSR_PICTURE_WIRES=1 MSR_PICTURE_WIDTH=600 MSR_LEFS="$(PLACE_LEFS)" QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) $(MSR_ROOT)/scripts/picture.tcl

@@ -38,11 +38,13 @@ foreach inst [macros_of fakeram7_256x32] {
   set west_edge [snap $slice_west $core_west $site_width]
   set east_edge [snap $slice_east $core_west $site_width]
   set middle [snap [expr {($slice_west + $slice_east) / 2}] $core_west $site_width]
+  # B1 and B3 abut their eastern neighbours exactly. The bank is no whole number of sites wide,
+  # and a gap of 10 nm between two banks' obstructions breaks the spacing rule on M1 to M4.
   switch $bank {
     0 {put_macro $inst $west_edge $bank_y MY}
-    1 {put_macro $inst [snap_down [expr {$middle - $bank_width}] $core_west $site_width] $bank_y R0}
+    1 {put_macro $inst [expr {$middle - $bank_width}] $bank_y R0}
     2 {put_macro $inst $middle $bank_y MY}
-    3 {put_macro $inst [snap_down [expr {$east_edge - $bank_width}] $core_west $site_width] $bank_y R0}
+    3 {put_macro $inst [expr {$east_edge - $bank_width}] $bank_y R0}
   }
 }
 

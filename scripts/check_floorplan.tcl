@@ -170,7 +170,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
     set box [box_um [$inst getBBox]]
-    set on_grid [expr {abs(fmod([lindex $box 0] - $core_west + 1e-6, $site_width)) < 2e-6 && abs(fmod([lindex $box 1] + 1e-6, 2.16)) < 2e-6}]
+    # One vertical edge on the site grid: banks that abut a neighbour have only their east edge on it
+    set west_on_grid [expr {abs(fmod([lindex $box 0] - $core_west + 1e-6, $site_width)) < 2e-6}]
+    set east_on_grid [expr {abs(fmod([lindex $box 2] - $core_west + 1e-6, $site_width)) < 2e-6}]
+    set on_grid [expr {($west_on_grid || $east_on_grid) && abs(fmod([lindex $box 1] + 1e-6, 2.16)) < 2e-6}]
     if {![$inst isFixed] || ![inside $box [core_box]] || !$on_grid} {
       lappend misplaced [plain_name $inst]
     }

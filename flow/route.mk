@@ -1,0 +1,21 @@
+# Clock tree, routing and finishing of msr, included by flow/config.mk
+
+# Clock tree
+# The tree step's own repair would time the ports against an ideal clock, so repair runs in
+# the hook after the tree, once the SDC has been read again with the tree's arrivals.
+export PRE_CTS_TCL = $(MSR_ROOT)/flow/clock_tree_setup.tcl
+export POST_CTS_TCL = $(MSR_ROOT)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MSR_SDC = $(MSR_ROOT)/constraints/msr_func.sdc
+export MSR_SHIFT_SDC = $(MSR_ROOT)/constraints/msr_shift.sdc
+export MSR_CLOCK_LAYER = M5
+
+# Repair
+# A hold margin of 15 ps covers the step from placement estimates to extracted wires, which cost
+# up to 12 ps at the fast corner.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the grid.
+export PRE_FINAL_REPORT_TCL = $(MSR_ROOT)/flow/final_setup.tcl
