@@ -35,3 +35,13 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 reason = "outside reset pins, asserted asynchronously and released through the reset synchronizers"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 15 passes from clk flops to hclk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hprot", "ahb_hburst", "ahb_hmastlock", "ahb_htrans"]
+reason = "AHB-Lite inputs that this slave does not need: protection, burst kind, lock, and htrans[0], which only tells SEQ from NONSEQ"
