@@ -146,3 +146,21 @@ layout_picture: $(MSR_ROOT)/doc/layout.png
 
 $(MSR_ROOT)/doc/layout.png: $(ROUTE_DIR)/msr_final.def $(MSR_ROOT)/scripts/picture.tcl
 	MSR_DEF=$< MSR_PICTURE=$@ MSR_PICTURE_WIRES=1 MSR_PICTURE_WIDTH=600 MSR_LEFS="$(PLACE_LEFS)" QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) $(MSR_ROOT)/scripts/picture.tcl
+
+# Routed length of each planned bus on its layer pair, at least 80%
+BUS_PLAN ?= $(MSR_ROOT)/flow/bus_plan.csv
+BUS_LAYERS_DIR = $(MSR_ROOT)/build/bus_layers
+BUS_LAYERS_CHECK = MSR_LEFS="$(PLACE_LEFS)" $(OPEN_ROAD) $(MSR_ROOT)/scripts/bus_layers.tcl
+
+.PHONY: check_bus_layers check_bus_layers_negative
+
+check_bus_layers: $(ROUTE_DIR)/msr_final.def
+	MSR_DEF=$< MSR_BUS_PLAN=$(BUS_PLAN) $(BUS_LAYERS_CHECK)
+
+# With the lane results planned on M4/M5 the check must fail on that bus alone
+check_bus_layers_negative: $(ROUTE_DIR)/msr_final.def
+	mkdir -p $(BUS_LAYERS_DIR)
+	! MSR_DEF=$< MSR_BUS_PLAN=$(MSR_ROOT)/tests/cases/bus_plan_wrong_pair.csv $(BUS_LAYERS_CHECK) > $(BUS_LAYERS_DIR)/negative.log
+	grep -A8 '^result' $(BUS_LAYERS_DIR)/negative.log
+	test "$$(grep -c '^FAIL  [a-z_]*:' $(BUS_LAYERS_DIR)/negative.log)" = 1
+	grep -q '^FAIL  lane_result: .* on M4/M5' $(BUS_LAYERS_DIR)/negative.log
