@@ -31,6 +31,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by placement"
 
+# First in order, so that it takes this one path of hresetn before the general reset entry.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_fabric_reset.early_port_enable"]
+reason = "the first flop of the fabric reset synchronizer also holds ahb_hreadyout high and ahb_hresp OKAY while hresetn is low; AHB-Lite releases hresetn synchronously after a rising hclk edge, so this flop samples a timed input, and the hold must end at the first edge after the release, where an access can already be captured"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
@@ -45,3 +52,25 @@ reason = "lockup latch where scan chain 15 passes from clk flops to hclk flops"
 what = "unread_input"
 names = ["ahb_hprot", "ahb_hburst", "ahb_hmastlock", "ahb_htrans"]
 reason = "AHB-Lite inputs that this slave does not need: protection, burst kind, lock, and htrans[0], which only tells SEQ from NONSEQ"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.read_acknowledge", "u_ahb_slave.read_request", "u_ahb_slave.write_acknowledge", "u_ahb_slave.write_request"]
+reason = "request and acknowledge of the table write and counter read handshakes, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset.reset", "u_main_reset.reset"]
+reason = "each domain's synchronous reset, taken into the other domain through two flops to clear its end of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_entry", "u_ahb_slave.held_index"]
+to = ["u_parent_rx.write_entry", "u_parent_rx.write_tag", "u_ahb_slave.counter_select", "u_ahb_slave.slice_select_q"]
+reason = "entry and index held stable by the hclk side from request to acknowledge; the clk side loads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.collector_data"]
+to = ["u_ahb_slave.read_data_q"]
+reason = "counter value held by the clk side from acknowledge until the request falls; the hclk side loads it only after its synchronized acknowledge"
