@@ -160,3 +160,14 @@ scan_sim_negative:
 	@echo "scan_sim failed on the cut hop, as it must"
 
 FORCE:
+
+# Whole sign-off of the routed layout, and the project's own checks beside it
+.PHONY: signoff
+
+signoff: gds
+	$(SIGNOFF)
+	$(MAKE) scan_sim SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v
+	$(MAKE) check_clock_tree
+	$(MAKE) check_bus_layers
+	$(MAKE) slvt SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def"
+	$(MAKE) xcheck

@@ -17,3 +17,4 @@ route-d11-abutted,2026-12-21,7865ad9,detailed routing,30.7,0.0,15.0,0,0,,,"trial
 clock-check-negative,2026-12-21,7865ad9,clock check,,,,,,,,"every tree buffer at BUFx2 fails the clock check at all three corners (575 ps, 158 ps of skew at SS), as does a skew limit of 40 ps; one buffer at BUFx2 still passes"
 route-d11-shift,2026-12-21,7865ad9,final,19.1,0.0,2.6,0,28,10292,69076,"hold also repaired in mode shift after the tree (632 buffers for the hclk-to-clk crossings); main clock at SS mean 277 ps, max 295 ps, skew 48.2 ps; layout in build/route"
 check-bus-layers,2026-12-21,4c984a8,bus layer check,,,,,,,,"every planned bus 92.7% (table_write) to 99.6% (child_link) of its routed length on its pair; lane_result planned on M4/M5 fails at 0.8%"
+shift-hold-40,2026-12-21,de71337,clock tree,,,-9.6,,,,,"shift-mode hold repair at 40 ps of margin: 13374 buffers and still -9.6 ps; back to 15 ps"
