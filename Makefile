@@ -24,7 +24,7 @@ PLACED_NETLIST := $(PLACE_DIR)/msr_placed.v
 PLACED_DEF ?= $(PLACE_DIR)/msr_global.def
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 SIGNOFF = signoff run signoff/msr.toml -j $(THREADS)
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: lint bench synth equivalence early ci FORCE
 

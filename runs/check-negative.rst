@@ -25,6 +25,10 @@ all 26 items. Every faulty one ended with exit code 1, on the item meant:
      - ``outputs``: 544 outputs without a delay or bound, and ``endpoints``: 512 unconstrained
        endpoints (rerun on the stitched placement of the run record "Scan chains stitched after
        global placement")
+   * - The floorplan built at 35% instead of 47% (``set utilization 0.35`` in a copy of
+       ``flow/floorplan.tcl``, judged on its floorplan DEF)
+     - ``utilization``: 35.1% of the core (46 to 56); the outline of 359.15 x 119.88 um still
+       passes as 3:1
    * - The SI connection of ``u_ahb_slave.held_index[0]`` taken out of the stitched DEF
      - ``chains``: 13,003 of 13,053 stitched, chain 15 not reaching ``scan_out``
    * - Input delays of ``child_in_valid`` and ``child_in_data`` taken out of the SDC

@@ -161,6 +161,10 @@ result utilization [expr {$utilization >= 46.0 && $utilization <= 56.0}] \
 set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect - 3.0) < 0.06}] [format "core %.2f x %.2f um, aspect %.3f (3:1)" $core_width $core_height $aspect]
 
+# The outline is fixed at RTL freeze
+result frozen_outline [expr {abs($core_width - 309.96) < 0.005 && abs($core_height - 103.14) < 0.005}] \
+  [format "core %.2f x %.2f um, frozen at 309.96 x 103.14 um" $core_width $core_height]
+
 # Macros
 set halo [expr {$::env(MSR_HALO)}]
 lassign [site_size] site_width
