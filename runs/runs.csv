@@ -18,3 +18,6 @@ clock-check-negative,2026-12-21,7865ad9,clock check,,,,,,,,"every tree buffer at
 route-d11-shift,2026-12-21,7865ad9,final,19.1,0.0,2.6,0,28,10292,69076,"hold also repaired in mode shift after the tree (632 buffers for the hclk-to-clk crossings); main clock at SS mean 277 ps, max 295 ps, skew 48.2 ps; layout in build/route"
 check-bus-layers,2026-12-21,4c984a8,bus layer check,,,,,,,,"every planned bus 92.7% (table_write) to 99.6% (child_link) of its routed length on its pair; lane_result planned on M4/M5 fails at 0.8%"
 shift-hold-40,2026-12-21,de71337,clock tree,,,-9.6,,,,,"shift-mode hold repair at 40 ps of margin: 13374 buffers and still -9.6 ps; back to 15 ps"
+route-final,2026-12-21,4c984a8,final,39.9,0.0,,0,0,10404,64732,"flow report after routing with the banks abutted: 0 router violations; clock at SS 289.6 ps mean, 315.3 ps max, 42.7 ps skew"
+signoff-1,2026-12-21,4c984a8,sign-off,45.4,0.0,-8.4,0,0,10404,64732,"whole run: 25 passed; crossings unlisted, IR drop 5.29% on VDD, shift hold -8.4 ps at FF on 3 scan input paths"
+signoff-2,2026-12-21,2b1b5ac,sign-off,45.4,0.0,-8.4,0,0,10404,64732,"whole run: SIGNOFF OPEN, 26 passed, ir and slack open"
