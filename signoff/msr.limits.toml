@@ -107,3 +107,8 @@ max = 10
 [[goal]]
 figure = "bench_child_to_parent_cycles"
 max = 10
+
+# outline fixed at RTL freeze: die 314.28 x 107.46 um, from 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33773
