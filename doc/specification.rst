@@ -487,8 +487,8 @@ Floorplan
 ---------
 
 The outline is a 3:1 rectangle of about 300 x 100 um of core, placed between the two core rows of
-the cluster. Its derivation is under Budgets. The final outline is fixed at RTL freeze from the
-first synthesis at the chosen egress depth.
+the cluster. Its derivation is under Budgets. The outline was fixed at RTL freeze (core 309.96 x 103.14 um,
+die 314.28 x 107.46 um) from the first synthesis at the chosen egress depth.
 
 From west to east it holds a west column about 30 um wide and four lane slices of about 67.5 um,
 one for each lane in order. The west column holds the parent link, both parent buffers (stacked at
@@ -626,6 +626,13 @@ about 3,500 um2. With the clock gates that is about 7,700 um2, and we plan 8,000
 for hold buffers and repair. The macros take
 16 x 8.36 x 42.0 + 2 x 8.36 x 28.0 = 6,086 um2. At 47% utilization the core needs
 (8,000 + 6,086) / 0.47 = 30,000 um2, which is 300 x 100 um at 3:1.
+
+The outline was fixed at RTL freeze from the first synthesis at depth 11, which gave 8,964 um2 of
+cells (flops counted as scan flops) and the same 6,086 um2 of macros. At 47% that is 32,021 um2 of
+core. At 3:1 the width of 309.9 um is rounded to whole sites of 0.054 um (5,740 sites, 309.96 um)
+and the height of 103.3 um to whole pairs of 0.27 um rows (191 pairs, 103.14 um), so that both core
+edges end on the same rail. A margin of 2.16 um on each side gives a die of 314.28 x 107.46 um
+(33,773 um2). The floorplan script states these numbers, so a later netlist cannot move them.
 
 **Slices.** A slice of 67.5 x 100 um has 6,750 um2. Its banks take 1,405 um2 and its share of the
 cells about 1,800 um2, which is the same 47%.

@@ -1,11 +1,29 @@
-# Outline from the netlist's area: 3:1, 47% of the core taken by cells and macros
+# Outline fixed at RTL freeze
+# The first synthesis at egress depth 11 gave 8,964 um2 of cells with scan flops and 6,086 um2 of
+# macros, which at 47% utilization and 3:1 came to this core (specification, section Budgets). The
+# numbers stand here so that no later netlist can move the outline.
 
-set utilization 0.47
-set aspect 3.0
+set core_width 309.96
+set core_height 103.14
 set margin 2.16
-set block [ord::get_db_block]
 
-# Flops are counted at the size of their scan twin, which replaces them right after the floorplan
+# Core sides on the site grid, and rows in pairs so that both core edges end on the same rail
+set block [ord::get_db_block]
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    break
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set width_sites [expr {$core_width / $site_width}]
+set height_rows [expr {$core_height / (2 * $row_height)}]
+if {abs($width_sites - round($width_sites)) > 1e-6 || abs($height_rows - round($height_rows)) > 1e-6} {
+  utl::error FLW 1 "Core $core_width x $core_height um is not a whole number of sites and row pairs"
+}
+
+# Cell and macro area, for the log only
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -16,25 +34,13 @@ foreach inst [$block getInsts] {
       set master $twin
     }
   }
-  set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Core sides on the site grid, and rows in pairs so that both core edges end on the same rail
-foreach lib [[ord::get_db] getLibs] {
-  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {[$site getWidth] / double([$block getDbUnitsPerMicron])}]
-set row_height [expr {[$site getHeight] / double([$block getDbUnitsPerMicron])}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {2 * round(sqrt($core_area / $aspect) / (2 * $row_height)) * $row_height}]
 
 # The flow's floorplan step reads both areas right after this script
 set die_width [expr {$core_width + 2 * $margin}]
