@@ -73,26 +73,31 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Resets
-# rst_n and hresetn are asynchronous and reach only the clear pins of the first two flops of
-# their reset synchronizers. Each is bounded by one period of its clock and hold is cut. Clear
-# arcs are timed, so the bound carries on through those flops to all that they gate.
+# rst_n is asynchronous and reaches only the clear pins of the first two flops of the main
+# reset synchronizer. It is bounded by one period of clk and hold is cut. Clear arcs are timed,
+# so the bound carries on through those flops to all that they gate.
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+
+# The AHB-Lite master releases hresetn after a rising hclk edge, as it drives its other signals.
+# Its release is therefore timed against hclk with the AHB input budget, as recovery and removal
+# at the fabric synchronizer's first two flops. The first of them also holds the AHB outputs
+# during reset and must let go at the first edge after the release.
+set_input_delay {*}$fabric_arrival -max 1000 [get_ports hresetn]
+set_input_delay {*}$fabric_arrival -min 0 [get_ports hresetn]
 
 # Reset paths to the ports
 # The link ready and valid outputs are gated by port_enable of the main synchronizer, and the
 # AHB outputs by early_port_enable of the fabric one. Both flops clear as soon as their reset
-# falls, so these outputs change without a clock edge. We bound each path by one period, in
-# which the output delay counts, so it gets what a clocked output of the same port gets. The
-# release of either flop is a clocked path with the normal budget.
+# falls, so these outputs change without a clock edge. The main path is bounded by one period,
+# in which the output delay counts, so it gets what a clocked output of the same port gets.
+# The hresetn path also counts its input delay, so its bound is one period plus that delay.
 set main_enable_pins [get_pins -of_objects [get_cells u_main_reset.port_enable*] -filter "direction == output"]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -through $main_enable_pins \
     -to [get_ports {child_in_ready* child_out_valid* parent_in_ready parent_out_valid*}]
 set fabric_enable_pins [get_pins -of_objects [get_cells u_fabric_reset.early_port_enable*] -filter "direction == output"]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -through $fabric_enable_pins \
+set_max_delay 3000 -ignore_clock_latency -from [get_ports hresetn] -through $fabric_enable_pins \
     -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # Scan ports

@@ -31,12 +31,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by placement"
 
+# hresetn is the AHB-Lite bus reset, released by the master after a rising hclk edge, so its
+# release has the specification's AHB-Lite input budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
 # First in order, so that it takes this one path of hresetn before the general reset entry.
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["u_fabric_reset.early_port_enable"]
-reason = "the first flop of the fabric reset synchronizer also holds ahb_hreadyout high and ahb_hresp OKAY while hresetn is low; AHB-Lite releases hresetn synchronously after a rising hclk edge, so this flop samples a timed input, and the hold must end at the first edge after the release, where an access can already be captured"
+reason = "the first flop of the fabric reset synchronizer also holds ahb_hreadyout high and ahb_hresp OKAY while hresetn is low; the AHB-Lite master releases hresetn after a rising hclk edge, and the functional constraints time that release against hclk with the AHB input budget (recovery and removal at this flop), so the hold ends at the first edge after the release, where an access can already be captured"
 
 [[crossing]]
 scheme = "reset"
