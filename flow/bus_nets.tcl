@@ -3,7 +3,8 @@
 set ::bus_plan_file [file join [file dirname [file normalize [info script]]] bus_plan.csv]
 
 # A bus is named by the registers that launch it (a regular expression on their names) or by
-# its ports (port:expression). Its nets run from there through buffers to the first logic.
+# its ports (port:expression). Its nets run from there through buffers and inverters to the
+# first logic. The scan flops drive QN, so most buses begin with an inverter.
 proc bus_plan {} {
   set channel [open $::bus_plan_file]
   gets $channel header
@@ -40,7 +41,8 @@ proc bus_start_nets {pattern} {
   return $nets
 }
 
-# Follows each net through buffers, which also takes an output port's net back to its driver
+# Follows each net through buffers and inverters, which also takes an output port's net back to
+# its driver
 proc bus_nets {pattern} {
   set pending [bus_start_nets $pattern]
   set found [dict create]
@@ -53,7 +55,7 @@ proc bus_nets {pattern} {
     dict set found [$net getName] $net
     foreach iterm [$net getITerms] {
       set buffer [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[$buffer getMaster] getName]]} {
         continue
       }
       foreach other [$buffer getITerms] {

@@ -10,16 +10,19 @@ NUM_CORES ?= $(or $(THREADS),4)
 PLACE_RESULTS = $(PLACE_DIR)/results/asap7/msr/base
 PLACE_CONFIG = $(MSR_ROOT)/flow/config.mk
 ROUTE_CONFIG = $(MSR_ROOT)/flow/route.mk
-CTS_SCRIPTS = $(MSR_ROOT)/flow/clock_tree_setup.tcl $(MSR_ROOT)/flow/clock_tree_repair.tcl
+CTS_SCRIPTS = $(MSR_ROOT)/flow/clock_tree_setup.tcl $(MSR_ROOT)/flow/clock_tree_repair.tcl \
+  $(MSR_ROOT)/flow/scan_restitch.tcl
+ECO_SCRIPTS = $(MSR_ROOT)/flow/eco_shift_hold.tcl $(MSR_ROOT)/flow/eco_report.tcl
 FINAL_SCRIPTS = $(MSR_ROOT)/flow/final_setup.tcl
-PLACE_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(FINAL_SCRIPTS),\
-  $(wildcard $(MSR_ROOT)/flow/*.tcl)) $(PLACE_CONFIG)
+PLACE_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ECO_SCRIPTS) $(FINAL_SCRIPTS),\
+  $(wildcard $(MSR_ROOT)/flow/*.tcl)) $(MSR_ROOT)/flow/bus_plan.csv $(PLACE_CONFIG)
 ROUTE_DIR ?= $(MSR_ROOT)/build/route
 
 # The netlist and SDC are copied in by hand and marked old, or every call would redo every stage
-ORFS = cd $(PLACE_DIR) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PLACE_CONFIG) \
+ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PLACE_CONFIG) \
   WORK_HOME=$(PLACE_DIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   -o $(PLACE_RESULTS)/1_2_yosys.v -o $(PLACE_RESULTS)/1_2_yosys.sdc
+ORFS = cd $(PLACE_DIR) && $(ORFS_MAKE)
 ORFS_VARIABLES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PLACE_CONFIG) WORK_HOME=$(PLACE_DIR)
 orfs_value = $(shell $(ORFS_VARIABLES) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -34,7 +37,7 @@ WRITE_VIEWS = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(MSR_ROOT)/f
 OPEN_ROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: floorplan place detail_place picture check_place check_detail_place
-.PHONY: cts global_route route gds check_clock_tree check_clock_tree_negative layout_picture
+.PHONY: cts global_route route eco gds check_clock_tree check_clock_tree_negative layout_picture
 
 $(PLACE_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(PLACE_RESULTS)
@@ -100,7 +103,8 @@ $(PLACE_DIR)/msr_cts.def: $(PLACE_RESULTS)/4_cts.odb
 # It stops on overflow, so detailed routing starts only from a clean global route.
 global_route: $(PLACE_DIR)/msr_global_route.def
 
-$(PLACE_RESULTS)/5_1_grt.odb: $(PLACE_RESULTS)/4_cts.odb $(ROUTE_CONFIG)
+$(PLACE_RESULTS)/5_1_grt.odb: $(PLACE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) $(MSR_ROOT)/tools/bus_layers.tcl \
+  $(MSR_ROOT)/flow/bus_nets.tcl $(MSR_ROOT)/flow/bus_plan.csv
 	$(ORFS) do-5_1_grt
 
 $(PLACE_DIR)/msr_global_route.def: $(PLACE_RESULTS)/5_1_grt.odb
@@ -115,17 +119,48 @@ $(PLACE_RESULTS)/5_route.odb: $(PLACE_RESULTS)/5_1_grt.odb
 $(PLACE_DIR)/msr_routed.def: $(PLACE_RESULTS)/5_route.odb
 	STAGE_ODB=$< STAGE_DEF=$@ $(WRITE_VIEWS)
 
+# Density fill, then the hold ECO in shift mode on the routed layout
+# The ECO writes its layout as the fill result of a flow variant of its own, from which the
+# final report and the GDS are made.
+ECO_RESULTS = $(PLACE_DIR)/results/asap7/msr/eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+
+$(PLACE_RESULTS)/6_1_fill.odb: $(PLACE_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(PLACE_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS) $(ROUTE_CONFIG)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(PLACE_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_input.odb
+	cp $(PLACE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
+	cp $(PLACE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(PLACE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(MSR_ROOT)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_report,eco_input.odb,eco_before.spef,func,6_0_eco_before_func)
+	$(call eco_report,eco_input.odb,eco_before.spef,shift,6_0_eco_before_shift)
+	$(call eco_report,6_1_fill.odb,eco_after.spef,func,6_0_eco_after_func)
+	$(call eco_report,6_1_fill.odb,eco_after.spef,shift,6_0_eco_after_shift)
+
+# Timing of one mode, in a session of its own: database, parasitics, mode, log
+define eco_report
+	cd $(PLACE_DIR) && ECO_REPORT_DB=$(1) ECO_REPORT_SPEF=$(2) ECO_REPORT_MODE=$(3) \
+	  $(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(MSR_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=$(4) > /dev/null
+	@grep -h '^Mode\|^worst slack\|^tns' $(PLACE_DIR)/logs/asap7/msr/eco/$(4).log
+endef
+
 # Final report with extraction, and the merged GDS
 gds: $(ROUTE_DIR)/msr_final.def $(ROUTE_DIR)/msr_final.gds
 
-$(PLACE_RESULTS)/6_final.gds: $(PLACE_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_SCRIPTS)
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
-$(ROUTE_DIR)/msr_final.def $(ROUTE_DIR)/msr_final.gds &: $(PLACE_RESULTS)/6_final.gds
+$(ROUTE_DIR)/msr_final.def $(ROUTE_DIR)/msr_final.gds &: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ROUTE_DIR)
-	cp $(PLACE_RESULTS)/6_final.def $(ROUTE_DIR)/msr_final.def
-	cp $(PLACE_RESULTS)/6_final.gds $(ROUTE_DIR)/msr_final.gds
-	cp $(PLACE_RESULTS)/6_final.spef $(ROUTE_DIR)/msr_final.spef
+	cp $(ECO_RESULTS)/6_final.def $(ROUTE_DIR)/msr_final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ROUTE_DIR)/msr_final.gds
+	cp $(ECO_RESULTS)/6_final.spef $(ROUTE_DIR)/msr_final.spef
 
 # Insertion delay and skew of the main clock on the final layout, at three corners
 CLOCK_TREE_CHECK = MSR_LEFS="$(PLACE_LEFS)" MSR_SDC=$(FLOW_SDC) MSR_RC=$(call orfs_value,SET_RC_TCL) \
@@ -147,20 +182,31 @@ layout_picture: $(MSR_ROOT)/doc/layout.png
 $(MSR_ROOT)/doc/layout.png: $(ROUTE_DIR)/msr_final.def $(MSR_ROOT)/scripts/picture.tcl
 	MSR_DEF=$< MSR_PICTURE=$@ MSR_PICTURE_WIRES=1 MSR_PICTURE_WIDTH=600 MSR_LEFS="$(PLACE_LEFS)" QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) $(MSR_ROOT)/scripts/picture.tcl
 
-# Routed length of each planned bus on its layer pair, at least 80%
+# Routed length of each planned bus on its layer pair, at least 80%, station to station
 BUS_PLAN ?= $(MSR_ROOT)/flow/bus_plan.csv
-BUS_LAYERS_DIR = $(MSR_ROOT)/build/bus_layers
+BUS_STATIONS ?= $(MSR_ROOT)/flow/bus_stations.csv
+BUS_DEF ?= $(ROUTE_DIR)/msr_final.def
+BUS_LAYERS_DIR ?= $(MSR_ROOT)/build/bus_layers
 BUS_LAYERS_CHECK = MSR_LEFS="$(PLACE_LEFS)" $(OPEN_ROAD) $(MSR_ROOT)/scripts/bus_layers.tcl
 
 .PHONY: check_bus_layers check_bus_layers_negative
 
-check_bus_layers: $(ROUTE_DIR)/msr_final.def
-	MSR_DEF=$< MSR_BUS_PLAN=$(BUS_PLAN) $(BUS_LAYERS_CHECK)
-
-# With the lane results planned on M4/M5 the check must fail on that bus alone
-check_bus_layers_negative: $(ROUTE_DIR)/msr_final.def
+check_bus_layers: $(BUS_DEF)
 	mkdir -p $(BUS_LAYERS_DIR)
-	! MSR_DEF=$< MSR_BUS_PLAN=$(MSR_ROOT)/tests/cases/bus_plan_wrong_pair.csv $(BUS_LAYERS_CHECK) > $(BUS_LAYERS_DIR)/negative.log
-	grep -A8 '^result' $(BUS_LAYERS_DIR)/negative.log
-	test "$$(grep -c '^FAIL  [a-z_]*:' $(BUS_LAYERS_DIR)/negative.log)" = 1
-	grep -q '^FAIL  lane_result: .* on M4/M5' $(BUS_LAYERS_DIR)/negative.log
+	MSR_DEF=$< MSR_BUS_PLAN=$(BUS_PLAN) MSR_BUS_STATIONS=$(BUS_STATIONS) $(BUS_LAYERS_CHECK) > $(BUS_LAYERS_DIR)/check.log; \
+	  status=$$?; grep -v '^\[INFO' $(BUS_LAYERS_DIR)/check.log | sed -n '/^Bus plan/,$$p'; exit $$status
+
+# The check must fail with a passing bus planned on the wrong pair, with a station that matches
+# nothing, and without a layout
+check_bus_layers_negative: $(BUS_DEF)
+	mkdir -p $(BUS_LAYERS_DIR)
+	! MSR_DEF=$< MSR_BUS_PLAN=$(MSR_ROOT)/tests/cases/bus_plan_wrong_pair.csv MSR_BUS_STATIONS=$(BUS_STATIONS) \
+	  $(BUS_LAYERS_CHECK) > $(BUS_LAYERS_DIR)/wrong_pair.log
+	grep -A7 '^result' $(BUS_LAYERS_DIR)/wrong_pair.log
+	grep '^FAIL  counter_read: .* on M6/M7' $(BUS_LAYERS_DIR)/wrong_pair.log
+	! MSR_DEF=$< MSR_BUS_PLAN=$(BUS_PLAN) MSR_BUS_STATIONS=$(MSR_ROOT)/tests/cases/bus_stations_unmatched.csv \
+	  $(BUS_LAYERS_CHECK) > $(BUS_LAYERS_DIR)/unmatched.log
+	grep '^FAIL  cannot measure: .* matches u_ahb_slave' $(BUS_LAYERS_DIR)/unmatched.log
+	! MSR_DEF=$(BUS_LAYERS_DIR)/no_such_layout.def MSR_BUS_PLAN=$(BUS_PLAN) MSR_BUS_STATIONS=$(BUS_STATIONS) \
+	  $(BUS_LAYERS_CHECK) > $(BUS_LAYERS_DIR)/missing.log
+	grep '^FAIL  cannot measure: cannot read' $(BUS_LAYERS_DIR)/missing.log
