@@ -51,9 +51,14 @@ proc register_leaf_nets {root} {
 }
 
 # SRAM clocks on the register tree
-# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer of its clock, on
-# the same input net, so it is clocked at the depth of the registers around it. Hanging the
-# pin (25 fF) on a leaf net itself would slow that leaf's registers.
+# Each SRAM clock pin gets a buffer of its own, fed from the input net of the nearest leaf
+# buffer of its clock or from the net some levels above it. At the leaf's own level the SRAMs
+# were clocked 18 ps after the registers that launch their addresses and data (fast corner,
+# after the reconvergence credit), which cost about 800 hold buffers on top of their 50 ps hold
+# time. One level up they are clocked about one stage earlier, which the read paths gain and
+# the input paths, with 50 ps or more of setup slack, can give. Hanging the pin (25 fF) on a
+# tree net itself would slow that net's registers.
+set sram_clock_levels 1
 set block [ord::get_db_block]
 set count 0
 foreach entry $::sram_clock_pins {
@@ -82,6 +87,15 @@ foreach entry $::sram_clock_pins {
   foreach iterm [$nearest getITerms] {
     if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
   }
+  set tap [$nearest getName]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set driver [driver_iterm $input_net]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]] || [is_inverter [$driver getInst]]} break
+    set tap [[$driver getInst] getName]
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+  }
   set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$count]
   set net [odb::dbNet_create $block sram_clock_net_$count]
   $net setSigType CLOCK
@@ -102,10 +116,82 @@ foreach entry $::sram_clock_pins {
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   puts "$inst_name/$pin_name: buffer [[$nearest getMaster] getName] beside [$nearest getName],\
-    [format %.1f [expr {double($best_distance) / $micron}]] um off"
+    [format %.1f [expr {double($best_distance) / $micron}]] um off, fed beside $tap"
   incr count
 }
 global_connect
+
+# Fabric clock delayed to the main clock's insertion
+# The fabric tree is about 200 ps shorter than the main one at the slow corner. In shift mode
+# both clocks are timed as one pair, so every path from hclk to clk then needs that much hold
+# delay (about 440 buffers, and the hold miss at scan_out[15]). A chain of SLVT buffers at the
+# hclk port gives it once. It is matched at the fast corner, where hold is tightest, and runs
+# about 30 ps long at the slow one. The crossings in func are timed without clock latency, and
+# the AHB budgets follow the fabric tree's mean arrival.
+proc mean_clock_latency {clock scene} {
+  set head "($clock ^) r "
+  set latencies {}
+  foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend latencies [expr {($early + $late) / 2}]
+    }
+  }
+  if {![llength $latencies]} {
+    error "no register latency of $clock"
+  }
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set main_latency ""
+foreach corner [sta::scenes] {
+  set latency [mean_clock_latency clk [$corner name]]
+  if {$main_latency eq "" || $latency < $main_latency} {
+    set main_latency $latency
+    set scene [$corner name]
+  }
+}
+set fabric_latency [mean_clock_latency hclk $scene]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set fabric_net [[$block findBTerm hclk] getNet]
+set stage_delay 0.0
+set stages 0
+while {$fabric_latency + $stage_delay / 2 < $main_latency} {
+  if {$stages == 40} {
+    error "40 delay stages bring hclk only to $fabric_latency ps of $main_latency ps"
+  }
+  set loads {}
+  foreach iterm [$fabric_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set buffer [odb::dbInst_create $block $delay_master fabric_clock_delay_$stages]
+  set net [odb::dbNet_create $block fabric_clock_delay_net_$stages]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $fabric_net }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr stages
+  estimate_parasitics -placement
+  set previous $fabric_latency
+  set fabric_latency [mean_clock_latency hclk $scene]
+  set stage_delay [expr {$fabric_latency - $previous}]
+}
+global_connect
+puts [format "hclk delayed by %d stages: mean register latency %.1f ps against %.1f ps for clk (%s)" \
+  $stages $fabric_latency $main_latency $scene]
+
+# Scan chains along the tree
+source $::env(MSR_ROOT)/flow/scan_restitch.tcl
 
 # Port budgets from the tree's arrivals
 # The flow's copy of the SDC leaves scan_en free; so does this one.
