@@ -1,0 +1,382 @@
+Cormorant-MSR bus plan
+======================
+
+The longest wires of the router are in a few wide buses that cross the block. Each lane drives its
+result to sixteen egress queues spread over nearly the whole length of the outline, the west column
+dispatches parent events to the four lanes and takes their up copies back, and table writes and
+counter reads run between the west column and the slices. Each bus has its stations, the registers
+that cut it into pieces of one cycle each, and a pair of routing layers. This document gives the
+stations of every bus as they stand in the RTL and in the routed layout, the wire that each bus
+takes on its pair, and the cycles that each bus adds to the latency from port to port.
+
+The plan is kept as data. ``flow/bus_plan.csv`` names each bus, the registers that launch it and its
+layer pair, and the flow sets that pair on the bus nets before global placement and again before
+global routing.
+``flow/bus_stations.csv`` lists the stations of each bus in order, and the bus layer check and the
+tables below are built from it. The tables of placed stations and routed lengths are written from
+the routed layout by ``make bus_plan``, which also draws the picture, and must be regenerated
+whenever the layout is rebuilt.
+
+
+Buses
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 20 16 14
+
+   * - Bus
+     - Width
+     - From
+     - To
+     - Stations
+     - Layer pair
+   * - ``lane_result``
+     - 4 x (event 32, mask 16)
+     - lane result register of each lane
+     - all 16 egress queues
+     - lane result register
+     - M6/M7
+   * - ``parent_dispatch``
+     - 2 x 33
+     - receive buffer read data register, west column
+     - parent-slot register of each lane
+     - read data register, lane parent-slot register
+     - M6/M7
+   * - ``up``
+     - 4 x 33
+     - lane result register of each lane
+     - merge queue, west column
+     - lane result register, up station
+     - M6/M7
+   * - ``table_write``
+     - 43 (strobe, tag 10, entry 32)
+     - write register, west column
+     - the 16 table banks
+     - write register, lane write register
+     - M6/M7
+   * - ``counter_read``
+     - select 4, data 5 x 32
+     - counter select register, west column
+     - collector register, west column
+     - slice read register, collector
+     - M4/M5
+   * - ``child_link``
+     - 16 x 34 each way
+     - child pins, egress output registers
+     - ingress queues, child pins
+     - port registers
+     - M5/M4
+
+The mask of a lane result is also its valid, because a copy goes to child ``i`` only when bit ``i``
+is set. In the parent dispatch, slot 0 of the read data register goes to lane 0 or 1 and slot 1 to
+lane 2 or 3, each with a valid bit of its own (``slot_valid[3:0]``). An up copy carries 22 bits of
+the lane result event, the 10-bit parent-level tag and a valid bit, so the up bus shares its event
+bits with the lane result bus as far as their branches part. A child link carries 32 data bits and
+a valid one way and the ready the other way.
+
+
+Stations in the RTL
+-------------------
+
+Every station is a register that the RTL names, so the check finds it in the netlist by its
+instance name. ``L`` is the lane, ``i`` the child, ``k`` the lane's local port, ``B`` the bank and
+``p`` a place of the merge queue. The last column gives where the specification (section Pipeline)
+places each station.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 48 20
+
+   * - Bus
+     - Station
+     - Registers
+     - Planned place
+   * - ``lane_result``
+     - lane result register
+     - ``u_lane[L].result_event[31:0]``, ``u_lane[L].result_mask[15:0]``
+     - lane channel, middle band of slice L
+   * -
+     - egress queue (load)
+     - ``u_egress[i]`` entries through the write multiplexer, output register on a bypass, and
+       occupancy, pointer and drop registers from the mask
+     - north or south band, beside the child's pins
+   * - ``parent_dispatch``
+     - receive buffer read data register
+     - ``u_parent_rx.slot_word[63:0]``, ``u_parent_rx.slot_valid[3:0]``
+     - west column
+   * -
+     - lane parent-slot register
+     - ``u_lane[L].slot_held[31:0]``, ``u_lane[L].slot_pending``
+     - lane channel
+   * - ``up``
+     - lane result register
+     - ``u_lane[L].result_event[31:22]`` and ``[11:0]``, ``u_lane[L].up_tag_held[9:0]``,
+       ``u_lane[L].up_valid``
+     - lane channel
+   * -
+     - up station
+     - ``u_parent_tx.g_station[L].station_register[31:0]``, ``u_parent_tx.station_valid[L]``
+     - west column
+   * -
+     - merge queue (load)
+     - ``u_parent_tx.g_merge[p].entry_register`` and the merge queue pointers and count
+     - west column
+   * - ``table_write``
+     - write register
+     - ``u_parent_rx.write_strobe``, ``write_tag[9:0]``, ``write_entry[31:0]``
+     - west column
+   * -
+     - lane write register
+     - ``u_lane[L].write_pending``, ``write_tag_held[9:0]``, ``write_entry_held[31:0]``
+     - lane channel
+   * -
+     - table bank (load)
+     - pins of ``u_lane[L].u_bank[B].u_ram``
+     - middle band of slice L
+   * - ``counter_read``
+     - counter select register
+     - ``u_ahb_slave.counter_select[3:0]``
+     - west column
+   * -
+     - slice read register
+     - ``u_counters[S].u_core.read_data[31:0]``, S from 0 to 4 (4 is the west column)
+     - slice S
+   * -
+     - collector
+     - ``u_ahb_slave.collector_data[31:0]``
+     - west column
+   * - ``child_link``
+     - ingress queue (in)
+     - ``u_lane[L].u_ingress[k]`` entries and flags, and ``ready`` toward ``child_in_ready``
+     - lane channel
+   * -
+     - egress output register (out)
+     - ``u_egress[i].child_out_data[31:0]`` and ``filled[0]`` (the output valid), and the queue's
+       state registers from ``child_out_ready``
+     - north or south band, beside the child's pins
+
+
+Latency by bus
+--------------
+
+A latency is counted from the edge of the input transfer (edge 0) to the edge of the output
+transfer, with ready held high and nothing else in flight. Every register on the way adds one
+cycle, and a bus adds one cycle for each segment between two of its stations. The interface
+document (Cormorant-MSR interface, section Latency) lists the edges one by one. Grouped by bus and
+unit, they add up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part of the path (edges)
+     - Child to child
+     - Parent to child
+     - Child to parent
+   * - child link in, pins to the ingress queue (edge 0)
+     - 0
+     -
+     - 0
+   * - parent link in, input register (edge 0)
+     -
+     - 0
+     -
+   * - receive buffer write, read and read data register (edges 1 to 3)
+     -
+     - 3
+     -
+   * - ``parent_dispatch``, read data register to the lane parent-slot register (edge 4)
+     -
+     - 1
+     -
+   * - lane: grant and bank address, entry register, lane result register
+     - 3 (edges 1 to 3)
+     - 3 (edges 5 to 7)
+     - 3 (edges 1 to 3)
+   * - ``lane_result``, lane result register to the egress queue
+     - 1 (edge 4)
+     - 1 (edge 8)
+     -
+   * - ``up``, lane result register to the up station and the up station to the merge queue
+       (edges 4 and 5)
+     -
+     -
+     - 2
+   * - transmit buffer write, read and output register (edges 6 to 8)
+     -
+     -
+     - 3
+   * - ``child_link`` or parent link out, output register to the transfer
+     - 1 (edge 5)
+     - 1 (edge 9)
+     - 1 (edge 9)
+   * - **Planned latency**
+     - **5**
+     - **9**
+     - **9**
+   * - Bound of the specification
+     - 9
+     - 10
+     - 10
+
+A copy that finds its egress queue empty goes straight into the output register at the egress
+write, which is why the lane result bus and the child link out take one cycle each. The table write
+and counter read buses lie on no path between ports. A table write takes two cycles from the write
+register to the banks (one to the lane write register and one to the bank in the grant cycle), and
+a counter read takes one cycle from the select register to the slice read registers and one more
+from there to the collector.
+
+Each path keeps at least one spare cycle (4, 1 and 1), so one station can still be added to any of
+the long buses. The planned latency then grows by one, and this table, the specification and the
+testbench change with it.
+
+
+What the testbench measures
+---------------------------
+
+The testbench counts rising edges of ``clk`` in ``cycle``. At every edge it first samples the
+links and then increments the count, so an input transfer and an output transfer taken at edges
+``N`` and ``M`` are recorded as ``N`` and ``M``. The reference model stores the input edge with each
+accepted event and, for every copy that leaves a port, computes::
+
+    latency = int'(cycle - records[serial].accept_cycle);
+
+It keeps the least and the largest value of each kind (child to child, parent to child and child to
+parent). At the end of the latency run (``+test=latency``) the testbench prints the largest as
+``FIGURE child_to_child_cycles``, ``parent_to_child_cycles`` and ``child_to_parent_cycles``, and
+fails the run on any of::
+
+    if (board.latency_samples[kind] == 0)
+      mismatch($sformatf("no %s sample", latency_name(kind)));
+    else if (measured > latency_bound(kind))
+      ...
+    if (board.latency_min[kind] != planned_latency(kind) || measured != planned_latency(kind))
+      ...
+
+``planned_latency`` returns 5, 9 and 9 and ``latency_bound`` returns 9, 10 and 10, the two rows at
+the foot of the table above. Because the least and the largest must both equal the plan, the run
+checks that every copy takes exactly the planned number of cycles, not only that it stays inside
+the bound. The run sends an event from every child to every child, to the parent both by table
+entry and by the header's ``up`` bit, and parent events alone and in pairs in both dispatch phases,
+each one alone in the block with ready held high. Its output on the RTL at commit 5c6ab94 (the
+latency run of ``make bench``) is::
+
+    FIGURE child_to_child_cycles 5
+    FIGURE parent_to_child_cycles 9
+    FIGURE child_to_parent_cycles 9
+    BENCH PASS
+
+The simulation runs on the RTL, so it checks the register count of each path but not the layout.
+Wire never adds a cycle, because a path that does not fit its cycle fails timing instead.
+
+
+Routed length on the layer pair
+-------------------------------
+
+The specification requires at least 80% of each planned bus's routed length on its layer pair, and
+``make check_bus_layers`` measures it on the routed layout. We count the wire of a bus segment by
+segment, each segment running from one station to the next.
+
+* From a station, a bit is followed through every buffer and inverter to its loads. A load is a
+  register or macro pin of the next station, or the first logic gate on the way to one, which
+  belongs to the station that its outputs reach. The nets behind such a gate are the next
+  station's own logic and are not counted.
+* An output pin is reached through the gate that enables it, because the port enable gate stands
+  between the port register and the pin by design.
+* The wire of each net is walked as a tree from its driver, and each piece counts for every
+  segment whose loads lie beyond it. A trunk shared by several queues therefore counts in each of
+  their segments, but only once in the bus. Pieces leading only to scan inputs or to other loads
+  count nowhere.
+
+A bus passes when at least 80% of its length lies on its pair. The check fails, and never passes
+quietly, when it cannot read a file, when a station's pattern matches nothing, when a station
+register reaches no load, when a station of the plan is reached by no segment, or when a load's
+wire does not reach its pin. ``make check_bus_layers_negative`` shows it failing three ways: with
+``counter_read`` planned on M6/M7 (``tests/cases/bus_plan_wrong_pair.csv``), with a collector
+pattern that matches no register (``tests/cases/bus_stations_unmatched.csv``) and without a layout.
+
+The flow sets each pair on the nets from the launch registers (and, for ``table_write``, the lane
+write registers) through buffers and inverters up to the first gate, once before global placement
+and again before global routing. The second time takes in the buffers and inverters that repair
+added in between, which drive nets of their own and carry most of each long bus. Before that
+second pass, the lane results had only 32.9% of their length on M6/M7. The table below gives
+launch and repeater nets apart.
+
+.. include:: bus_stations.rst
+   :start-after: .. begin summary
+   :end-before: .. end summary
+
+.. image:: buses.png
+   :width: 900
+
+The picture shows each bus's measured wire, blue on its layer pair and orange elsewhere, with the
+orange drawn on top. It comes from the same run as the tables.
+
+
+Stations in the layout
+----------------------
+
+The tables give each station's place in the routed layout and the length of every segment. A
+station's centre is the mean of its cells, and its extent covers the middle 90% of them in each
+direction, so that a few cells placed far from the rest move the centre but leave the extent. The
+last two columns give the part of the floorplan that the specification plans for the station and
+the part that holds its centre in the layout, in bold where the two differ. The outline runs from west (x = 0) to east, with the west column below about x = 32 um and the four
+lane slices of about 70 um after it. The table banks fill the middle band from about y = 32 um to
+y = 74 um, with the north band above it and the south band below.
+
+Lane result
+~~~~~~~~~~~
+
+.. include:: bus_stations.rst
+   :start-after: .. begin lane_result
+   :end-before: .. end lane_result
+
+Parent dispatch
+~~~~~~~~~~~~~~~
+
+.. include:: bus_stations.rst
+   :start-after: .. begin parent_dispatch
+   :end-before: .. end parent_dispatch
+
+Up copies
+~~~~~~~~~
+
+.. include:: bus_stations.rst
+   :start-after: .. begin up
+   :end-before: .. end up
+
+Table write
+~~~~~~~~~~~
+
+.. include:: bus_stations.rst
+   :start-after: .. begin table_write
+   :end-before: .. end table_write
+
+Counter read
+~~~~~~~~~~~~
+
+.. include:: bus_stations.rst
+   :start-after: .. begin counter_read
+   :end-before: .. end counter_read
+
+Child links
+~~~~~~~~~~~
+
+.. include:: bus_stations.rst
+   :start-after: .. begin child_link
+   :end-before: .. end child_link
+
+
+What is not checked
+-------------------
+
+* Wire behind the first logic gate of a load is not counted. Where the placer puts that gate near
+  the launching station, part of the long wire escapes the measure. Output pins are the exception
+  named above.
+* Stations are found by name and their places are measured, but nothing holds them to the places
+  that the specification gives them. Only the lane channel logic sits in placement regions.
+* The latency run checks the register count on the RTL only. The routed netlist is simulated by
+  the sign-off bench runs, not by ``make bus_plan``.
+* The specification's target applies to each bus as a whole. The shares of single segments are
+  given to show where a bus leaves its pair, and no segment fails on its own.
