@@ -1,0 +1,194 @@
+# Port timing of the block's Liberty view against the routed database at one corner
+
+set side $::env(MSR_SIDE)
+set ports $::env(MSR_PORTS)
+set table $::env(MSR_TABLE)
+if {![llength $ports]} {
+  error "no ports to compare"
+}
+set tolerance [expr {[info exists ::env(MSR_TOLERANCE_PS)] ? $::env(MSR_TOLERANCE_PS) : 2.0}]
+
+# Design
+# The database side times the flat routed layout with its SPEF. The model side times the
+# Liberty cell alone, instantiated once in a top whose ports carry the block's names.
+if {$side eq "database"} {
+  foreach lib $::env(MSR_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(MSR_ODB)
+  read_spef $::env(MSR_SPEF)
+} elseif {$side eq "model"} {
+  read_liberty $::env(MSR_LIBERTY)
+  set source [open $::env(MSR_NETLIST)]
+  set declarations {}
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_]\w*)\s*;} $line -> direction range name]} {
+      lappend declarations [list $direction $range $name]
+    } elseif {[llength $declarations] && [regexp {^\s*[A-Za-z_]} $line]} {
+      break
+    }
+  }
+  close $source
+  if {![llength $declarations]} {
+    error "no port declarations in $::env(MSR_NETLIST)"
+  }
+  set top [file join [file dirname $table] model_top.v]
+  set out [open $top w]
+  puts $out "module msr_model_top ([join [lmap port $declarations {lindex $port 2}] {, }]);"
+  foreach port $declarations {
+    lassign $port direction range name
+    puts $out "  $direction $range$name;"
+  }
+  puts $out "  msr u_block ([join [lmap port $declarations {format .%s(%s) [lindex $port 2] [lindex $port 2]}] {, }]);"
+  puts $out "endmodule"
+  close $out
+  read_verilog $top
+  link_design msr_model_top
+} else {
+  error "MSR_SIDE must be database or model, not '$side'"
+}
+
+# Constraints
+# The database side reads the same SDC as the view was written from. The model side takes its
+# clocks and its global derates, which a top applies to the view's delay arcs, while the
+# view's setup and hold already hold them. Neither side keeps uncertainty, which the view
+# leaves to the top.
+if {$side eq "database"} {
+  read_sdc $::env(MSR_SDC)
+} else {
+  set source [open $::env(MSR_SDC)]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^(create_clock|set_load) } $line] || [regexp {^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay\s*$} $line]} {
+      eval $line
+    }
+  }
+  close $source
+}
+if {![llength [all_clocks]]} {
+  error "no clock in $::env(MSR_SDC)"
+}
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  set_clock_uncertainty 0 $clock
+}
+
+proc port_clock {port} {
+  if {[string match ahb_* $port]} {
+    return hclk
+  }
+  return clk
+}
+
+foreach port $ports {
+  set object [get_ports $port]
+  if {[llength $object] != 1} {
+    error "port $port not found"
+  }
+  set clock [get_clocks [port_clock $port]]
+  if {[get_property $object direction] eq "input"} {
+    set_input_delay 0 -clock $clock $object
+  } else {
+    set_output_delay 0 -clock $clock $object
+  }
+}
+
+# Worst path of one port
+# An output's paths count only from registers. A reset port can reach an output through a
+# clear arc, and the view gives that path as an arc of its own.
+proc worst {port delay} {
+  set object [get_ports $port]
+  if {[get_property $object direction] eq "input"} {
+    set paths [find_timing_paths -from $object -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $object -path_delay $delay -group_path_count 1000 -endpoint_path_count 100 \
+      -unique_paths_to_endpoint]
+  }
+  set found {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    if {[get_property $object direction] eq "input"} {
+      set register [get_full_name [get_property $path endpoint]]
+    } else {
+      set register [get_full_name [get_property $path startpoint]]
+      if {[llength [get_ports -quiet $register]]} {
+        continue
+      }
+    }
+    if {$found eq {} || $slack < [lindex $found 0]} {
+      set found [list $slack $register]
+    }
+  }
+  if {$found eq {}} {
+    error "no $delay path at port $port"
+  }
+  return $found
+}
+
+# Setup and hold at each input, clock to output at each output
+# Setup is the period less the late slack, and hold the early slack negated. An output's
+# latest and earliest clock to output are its late arrival and its early slack.
+set figures {}
+foreach port $ports {
+  set period [get_property [get_clocks [port_clock $port]] period]
+  lassign [worst $port max] late_slack late_end
+  lassign [worst $port min] early_slack early_end
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    lappend figures [list $port setup [expr {$period - $late_slack}] $late_end]
+    lappend figures [list $port hold [expr {-$early_slack}] $early_end]
+  } else {
+    lappend figures [list $port clock_to_output_late [expr {$period - $late_slack}] $late_end]
+    lappend figures [list $port clock_to_output_early $early_slack $early_end]
+  }
+}
+
+if {$side eq "database"} {
+  set out [open $table w]
+  foreach figure $figures {
+    puts $out [join [lreplace $figure 2 2 [format %.2f [lindex $figure 2]]] \t]
+  }
+  close $out
+  puts "wrote [llength $figures] figures to $table"
+  exit 0
+}
+
+# Comparison with the database's figures
+set source [open $table]
+set expected {}
+while {[gets $source line] >= 0} {
+  if {[llength [split $line \t]] != 4 || ![string is double -strict [lindex [split $line \t] 2]]} {
+    error "unreadable line in $table: $line"
+  }
+  lassign [split $line \t] port quantity value endpoint
+  dict set expected "$port $quantity" [list $value $endpoint]
+}
+close $source
+
+set failed 0
+puts [format "%-4s  %-24s %-22s %9s %9s %7s  %s" "" port figure view layout diff "register in the layout"]
+foreach figure $figures {
+  lassign $figure port quantity value
+  if {![dict exists $expected "$port $quantity"]} {
+    puts [format "FAIL  %s %s: no figure from the layout" $port $quantity]
+    incr failed
+    continue
+  }
+  lassign [dict get $expected "$port $quantity"] layout endpoint
+  set difference [expr {$value - $layout}]
+  set verdict [expr {abs($difference) <= $tolerance ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  puts [format "%-4s  %-24s %-22s %9.2f %9.2f %7.2f  %s" $verdict $port $quantity $value $layout $difference $endpoint]
+}
+if {[llength $figures] != [dict size $expected]} {
+  puts "FAIL  the layout has [dict size $expected] figures and the view [llength $figures]"
+  incr failed
+}
+if {$failed} {
+  puts "timing model: $failed of [llength $figures] figures differ by more than $tolerance ps"
+  exit 1
+}
+puts "timing model: all [llength $figures] figures within $tolerance ps of the layout"

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+"""Pin order of the routed block, edge by edge, as a reStructuredText document."""
+
+import hashlib
+import re
+import sys
+import textwrap
+
+from def_pins import DefError, read_def_pins
+
+CHILD_PORT = re.compile(r"child_(in|out)_(valid|ready|data)\[(\d+)\]$")
+BIT = re.compile(r"^(\w+)\[(\d+)\]$")
+CLOCKS_AND_RESETS = ("clk", "hclk", "rst_n", "hresetn")
+SUPPLIES = ("VDD", "VSS")
+
+
+def edges_of(shapes, die):
+    x0, y0, x1, y1 = die
+    found = set()
+    for _, a, b, c, d in shapes:
+        if a == x0:
+            found.add("west")
+        if c == x1:
+            found.add("east")
+        if b == y0:
+            found.add("south")
+        if d == y1:
+            found.add("north")
+    return found
+
+
+def centre(shapes):
+    _, a, b, c, d = shapes[0]
+    return (a + c) / 2, (b + d) / 2
+
+
+def group_of(name):
+    """Table and the edges allowed for a signal pin."""
+    match = CHILD_PORT.match(name)
+    if match:
+        index = int(match.group(3))
+        child = index // 32 if match.group(2) == "data" else index
+        if child < 8:
+            return "north", ("north",), child
+        return "south", ("south",), child
+    if name.startswith("parent_"):
+        return "parent", ("west",), None
+    if name.startswith("ahb_"):
+        return "ahb", ("west",), None
+    if name.startswith("scan_"):
+        return "scan", ("west",), None
+    if name == "clk":
+        return "clocks", ("south", "west"), None
+    if name in CLOCKS_AND_RESETS:
+        return "clocks", ("west",), None
+    return None, (), None
+
+
+def split_bit(name):
+    match = BIT.match(name)
+    if match:
+        return match.group(1), match.group(2)
+    return name, ""
+
+
+def paragraph(text):
+    return textwrap.fill(text, 100) + "\n"
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: pin_order.py ROUTED.def OUTPUT.rst")
+    def_path, output = sys.argv[1:]
+    try:
+        design, units, die, pins = read_def_pins(def_path)
+    except (OSError, DefError, ValueError, IndexError) as error:
+        sys.exit("pin_order: cannot read %s: %s" % (def_path, error))
+    with open(def_path, "rb") as source:
+        digest = hashlib.sha256(source.read()).hexdigest()[:12]
+
+    # Each signal pin in its table, on an edge that its interface allows
+    groups = {}
+    faults = []
+    for name, pin in pins.items():
+        if name in SUPPLIES:
+            continue
+        group, allowed, child = group_of(name)
+        if group is None:
+            faults.append("%s belongs to no interface" % name)
+            continue
+        edges = edges_of(pin["shapes"], die)
+        if len(edges) != 1 or next(iter(edges)) not in allowed:
+            faults.append("%s is on %s, not on the %s edge" % (
+                name, " and ".join(sorted(edges)) or "no edge", " or ".join(allowed)))
+            continue
+        layers = sorted({shape[0] for shape in pin["shapes"]})
+        x, y = centre(pin["shapes"])
+        groups.setdefault(group, []).append(
+            {"name": name, "child": child, "edge": next(iter(edges)), "layer": "/".join(layers),
+             "x": x / units, "y": y / units})
+    # Children in core order from west to east on each edge
+    for side in ("north", "south"):
+        spans = {}
+        for row in groups.get(side, []):
+            low, high = spans.get(row["child"], (row["x"], row["x"]))
+            spans[row["child"]] = (min(low, row["x"]), max(high, row["x"]))
+        children = sorted(spans)
+        for west, east in zip(children, children[1:]):
+            if spans[west][1] >= spans[east][0]:
+                faults.append("child %d reaches x = %.3f on the %s edge, east of child %d at x = %.3f"
+                              % (west, spans[west][1], side, east, spans[east][0]))
+    if faults:
+        for fault in faults:
+            print("pin_order: %s" % fault)
+        sys.exit("pin_order: %d faults in %s" % (len(faults), def_path))
+    for name in ("north", "south", "parent", "ahb", "clocks", "scan"):
+        if name not in groups:
+            sys.exit("pin_order: no pins of the %s table in %s" % (name, def_path))
+
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    counted = sum(len(rows) for rows in groups.values())
+    north_layers = sorted({row["layer"] for row in groups["north"] + groups["south"]})
+    west_layers = sorted({row["layer"] for key in ("parent", "ahb", "scan") for row in groups[key]})
+
+    clock = next(row for row in groups["clocks"] if row["name"] == "clk")
+    text = []
+    text.append(".. Generated by scripts/pin_order.py (make pin_order) from the routed DEF"
+                " (sha256 %s...). Do not edit.\n" % digest)
+    text.append("Pin order\n=========\n")
+    text.append(paragraph(
+        "The block ``%s`` is %.2f x %.2f um and has %d signal pins. The sixteen child links sit on "
+        "the north edge (children 0 to 7) and the south edge (children 8 to 15) on %s, in core order "
+        "from west to east. The parent link, AHB-Lite, the resets and the scan pins sit on the west "
+        "edge on %s. The clock ``clk`` is on the %s edge at (%.3f, %.3f). "
+        "The supplies ``VDD`` and ``VSS`` are the M9 straps and are not listed."
+        % (design, width, height, counted, " and ".join(north_layers), " and ".join(west_layers),
+           clock["edge"], clock["x"], clock["y"])))
+    text.append(paragraph(
+        "Coordinates are pin centres in um from the lower left corner of the die. Pins are listed "
+        "from west to east on the north and south edges and from south to north on the west edge. "
+        "Child c uses bits 32c to 32c+31 of ``child_in_data`` and ``child_out_data`` and bit c of "
+        "its valid and ready ports."))
+
+    summary = []
+    for side in ("north", "south"):
+        for child in sorted({row["child"] for row in groups[side]}):
+            rows = [row for row in groups[side] if row["child"] == child]
+            summary.append((str(child), side, len(rows), "%.3f" % min(row["x"] for row in rows),
+                            "%.3f" % max(row["x"] for row in rows)))
+    text.append("Child links\n-----------\n")
+    text.append(table(("child", "edge", "pins", "west end x (um)", "east end x (um)"), summary))
+
+    def child_table(side, title):
+        rows = sorted(groups[side], key=lambda row: row["x"])
+        text.append("%s\n%s\n" % (title, "-" * len(title)))
+        text.append(table(("pin", "bit", "child", "layer", "x (um)"),
+                          [split_bit(row["name"]) + (str(row["child"]), row["layer"], "%.3f" % row["x"])
+                           for row in rows]))
+
+    def west_table(key, title):
+        rows = sorted(groups[key], key=lambda row: row["y"])
+        text.append("%s\n%s\n" % (title, "-" * len(title)))
+        text.append(table(("pin", "bit", "layer", "y (um)"),
+                          [split_bit(row["name"]) + (row["layer"], "%.3f" % row["y"]) for row in rows]))
+
+    child_table("north", "North edge, children 0 to 7")
+    child_table("south", "South edge, children 8 to 15")
+    west_table("parent", "West edge, parent link")
+    west_table("ahb", "West edge, AHB-Lite")
+
+    rows = sorted(groups["clocks"], key=lambda row: (row["edge"], row["x"], row["y"]))
+    text.append("Clocks and resets\n-----------------\n")
+    text.append(table(("pin", "edge", "layer", "x (um)", "y (um)"),
+                      [(row["name"], row["edge"], row["layer"], "%.3f" % row["x"], "%.3f" % row["y"])
+                       for row in rows]))
+    west_table("scan", "West edge, scan")
+
+    with open(output, "w") as out:
+        out.write("\n".join(text))
+    print("pin_order: %d signal pins of %s in %s" % (counted, def_path, output))
+
+
+if __name__ == "__main__":
+    main()
