@@ -578,17 +578,19 @@ The table keeps its contents through both resets.
 **Main reset.** When ``rst_n`` falls, the ready and valid outputs of all links fall at once,
 without waiting for a ``clk`` edge, and no link takes or gives a transfer until the domain is out
 of reset again. All events inside the block are discarded without being counted, and the counters
-are cleared. After ``rst_n`` rises, the ready outputs rise within 8 ``clk`` cycles, once the logic
-behind each port is out of reset, and not earlier. The first transfer can therefore come at the
-first edge at which ready is high.
+are cleared. Counting as edge 1 the first rising edge of ``clk`` at which ``rst_n`` is high, the
+ready outputs of every link are low after edges 1 to 4 and rise after edge 5, once the logic
+behind each port is out of reset. The first transfer can therefore come at edge 6.
 
 The slave learns of the main reset through synchronizers, so its view lags ``rst_n`` by a few
 cycles. An access whose data phase ends within 8 ``hclk`` cycles after ``rst_n`` falls may still
 end with OKAY, and then it was performed (a counter read then returns a value from before the
 reset). Any other access in progress when ``rst_n`` falls, and any access while it is low,
 ends with ERROR. A table write that ends with ERROR in this way was performed in all four copies or
-in none. After ``rst_n`` rises, accesses whose address phase comes within 8 ``hclk`` cycles may
-still get ERROR, and all later accesses are served.
+in none. After ``rst_n`` rises, an access whose address phase is sampled at or before the second
+``hclk`` edge after ``clk`` edge 4 (counted as above) still gets ERROR without wait states, and
+accesses sampled from the third such edge on are served. The two-flop synchronizers make this
+boundary exact in simulation. In silicon it can move by one ``hclk`` edge.
 
 **Fabric reset.** While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, as
 AHB-Lite requires, and the master issues only IDLE transfers. An access in progress when

@@ -365,6 +365,43 @@ module msr_tb;
 
   always @(negedge rst_n) main_reset_seen = 1;
 
+  // Link ports as the main reset ends
+  // The reset synchronizer raises port_enable at the second clk edge after rst_n rises and ends
+  // the synchronous reset at the fourth, so every ready output rises at the fifth edge and the
+  // first transfer comes at the sixth. Such an event reaches a child output after the tenth edge
+  // and the parent link after the fourteenth, no earlier. A run may name outputs that must be
+  // valid at exactly those edges.
+  logic [15:0] release_children;
+  logic [15:0] release_late_children;
+  bit release_parent;
+
+  always @(posedge rst_n) begin : release_watch
+    bit open;
+    for (int step = 1; step <= 14; step++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (rst_n !== 1'b1) disable release_watch;
+      open = step == 5;
+      if (step <= 5 && (child_in_ready !== {16{open}} || parent_in_ready !== open))
+        mismatch($sformatf("%0d clk edges after rst_n rose, child_in_ready is %04h and parent_in_ready %b, expected all %b",
+                           step, child_in_ready, parent_in_ready, open));
+      if (step < 10 && child_out_valid !== '0)
+        mismatch($sformatf("child_out_valid is %04h %0d clk edges after rst_n rose", child_out_valid,
+                           step));
+      if (step < 14 && parent_out_valid !== '0)
+        mismatch($sformatf("parent_out_valid is %b %0d clk edges after rst_n rose", parent_out_valid,
+                           step));
+      if (step == 10 && (child_out_valid & release_children) !== release_children)
+        mismatch($sformatf("child_out_valid is %04h 10 clk edges after rst_n rose, expected %04h set",
+                           child_out_valid, release_children));
+      if (step == 14 && (child_out_valid & release_late_children) !== release_late_children)
+        mismatch($sformatf("child_out_valid is %04h 14 clk edges after rst_n rose, expected %04h set",
+                           child_out_valid, release_late_children));
+      if (step == 14 && release_parent && parent_out_valid[0] !== 1'b1)
+        mismatch("parent_out_valid is low 14 clk edges after rst_n rose");
+    end
+  end
+
   // Waits
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
@@ -949,11 +986,13 @@ module msr_tb;
     traffic_on = 0;
   endtask
 
+  // One child of each lane, in lane order
+  int probe_children [4] = '{0, 3, 12, 7};
+
   // Probe of a tag whose last write has an unknown outcome: one event from a child of each lane
   // must be routed by the same entry, old or new.
   task automatic probe_tag(int tag, logic [31:0] old_entry, logic [31:0] new_entry, bit must_be_new,
                            string when);
-    int probe_children [4] = '{0, 3, 12, 7};
     int serials [4];
     logic [16:0] seen [4];
     logic [16:0] old_set;
@@ -999,10 +1038,58 @@ module msr_tb;
     board.optional_serials.delete();
   endtask
 
+  // One event from a child of each lane and one parent word, waiting as rst_n rises. Each goes to
+  // its own destination, so each copy leaves at its uncontended latency from the sixth edge.
+  task automatic send_release_events();
+    foreach (probe_children[k]) child_offer[probe_children[k]] = 100;
+    send_child(0, tag_at(0, 93));
+    send_child(3, tag_at(1, 94), 1);
+    send_child(12, tag_at(1, 94));
+    send_child(7, tag_at(2, 95));
+    send_parent(tag_at(3, 96));
+    release_children = 16'h4202;
+    release_late_children = 16'h0040;
+    release_parent = 1;
+  endtask
+
+  // The slave sees the end of the main reset through two hclk flops after the clk edge that ends
+  // the synchronous reset. An access sampled at the second hclk edge after that clk edge still
+  // gets ERROR without a wait state, and one sampled at the third is served.
+  realtime hclk_rise_time;
+
+  always @(posedge hclk) hclk_rise_time = $realtime;
+
+  task automatic access_after_main_reset(bit served);
+    realtime reset_end;
+    ahb_item_t result;
+    string when = served ? "third" : "second";
+    string response;
+
+    repeat (4) @(posedge clk);
+    reset_end = $realtime;
+    if (reset_end - hclk_rise_time < 0.05 * period_ns)
+      mismatch("hclk and clk edges too close to judge the end of the main reset");
+    @(posedge hclk);
+    if ($realtime - reset_end < 0.05 * period_ns)
+      mismatch("hclk and clk edges too close to judge the end of the main reset");
+    if (served) @(posedge hclk);
+    ahb_single(ahb_item(0, COUNTER_BASE + 16'(PARENT_OUT * 4)), result);
+    response = result.error ? "ERROR" : "OKAY";
+    if (!result.done)
+      mismatch($sformatf("counter read sampled at the %s hclk edge after the main reset did not end",
+                         when));
+    else if (served && (result.error || result.rdata != board.counts.value[PARENT_OUT]))
+      mismatch($sformatf("counter read sampled at the %s hclk edge after the main reset got %s with %0d",
+                         when, response, result.rdata));
+    else if (!served && (!result.error || result.waits != 0))
+      mismatch($sformatf("counter read sampled at the %s hclk edge after the main reset got %s after %0d wait states",
+                         when, response, result.waits));
+  endtask
+
   // Main reset in mid-traffic
   task automatic test_main_reset();
-    real assert_phase [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
-    real release_phase [5] = '{0.65, 0.15, 0.85, 0.4, 0.55};
+    real assert_phase [7] = '{0.1, 0.3, 0.5, 0.7, 0.9, 0.2, 0.6};
+    real release_phase [7] = '{0.65, 0.15, 0.85, 0.4, 0.55, 0.3, 0.7};
     logic [15:0] quiet_children = 16'h1020;
     int pool [$];
     int tags [$];
@@ -1012,6 +1099,7 @@ module msr_tb;
     int probe_tag_number = tag_at(3, 92);
     logic [31:0] entry_five = make_entry(16'h0020, 1'b0, '0, 1'b0);
     logic [31:0] entry_twelve = make_entry(16'h1000, 1'b0, '0, 1'b0);
+    int release_destinations [4] = '{9, 14, 1, 6};
 
     for (int i = 0; i < 12; i++) begin
       pool.push_back(tag_at(i % 4, 80 + i));
@@ -1024,11 +1112,15 @@ module msr_tb;
     entries.push_back(entry_five);
     tags.push_back(probe_tag_number);
     entries.push_back(entry_five);
+    for (int k = 0; k < 4; k++) begin
+      tags.push_back(tag_at(k, 93 + k));
+      entries.push_back(make_entry(16'h1 << release_destinations[k], 1'b0, '0, 1'b0));
+    end
     write_entries(tags, entries);
     board.strict[5] = 1;
     board.strict[12] = 1;
 
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 7; i++) begin
       main_reset_iteration(i, assert_phase[i], release_phase[i], pool, written_tag, first_tag,
                            probe_tag_number, entry_five, entry_twelve);
     end
@@ -1066,6 +1158,7 @@ module msr_tb;
     if (i == 2) begin
       probe_old = board.routes.read(probe_tag_number);
       probe_new = (probe_old == entry_five) ? entry_twelve : entry_five;
+      foreach (probe_children[k]) child_offer[probe_children[k]] = 100;
       board.mark_uncertain(probe_tag_number, probe_new);
       in_flight_done = 0;
       @(posedge hclk);
@@ -1125,6 +1218,10 @@ module msr_tb;
       @(negedge clk);
       clear_pending();
     end
+    release_children = '0;
+    release_late_children = '0;
+    release_parent = 0;
+    if (i == 4) send_release_events();
     @(posedge clk);
     #(release_phase * period_ns);
     rst_n = 1'b1;
@@ -1141,17 +1238,26 @@ module msr_tb;
       else if (!result.error && value > board.counts.value[PARENT_OUT])
         mismatch($sformatf("PARENT_OUT read %0d just after main reset, above the %0d sent", value,
                            board.counts.value[PARENT_OUT]));
+    end else if (i == 2) begin
+      // A write that ended with ERROR has been performed or not by now, and must not take effect
+      // later, so probes taken at the first transfer and long after agree.
+      probe_tag(probe_tag_number, probe_old, probe_new, in_flight.done && !in_flight.error,
+                "table write caught by rst_n, probed at the first transfer after the reset");
+    end else if (i == 5 || i == 6) begin
+      access_after_main_reset(i == 6);
     end
 
+    // counters cleared, apart from the events taken since the release
     if (quiet_release) begin
       while (cycle < release_cycle + 9) @(negedge clk);
       if (child_in_ready !== 16'hFFFF || parent_in_ready !== 1'b1)
         mismatch("ready outputs were not high 8 cycles after rst_n rose");
-      cycles(30);
+      wait_quiet(32);
       read_all_counters();
       for (int k = 0; k < COUNTERS; k++)
-        if (counter_values[k] !== '0)
-          mismatch($sformatf("%s reads %0d after main reset", counter_name(k), counter_values[k]));
+        if (counter_values[k] !== board.counts.expected(k))
+          mismatch($sformatf("%s reads %0d after main reset, expected %0d", counter_name(k),
+                             counter_values[k], board.counts.expected(k)));
     end
 
     // table kept, writes caught by the reset all or nothing
@@ -1161,8 +1267,13 @@ module msr_tb;
       send_child(1, first_tag);
       send_child(10, first_tag);
     end
-    if (i == 2) probe_tag(probe_tag_number, probe_old, probe_new, in_flight.done && !in_flight.error,
-                          "table write caught by rst_n");
+    if (i == 2) begin
+      logic [31:0] settled = board.routes.read(probe_tag_number);
+      logic [31:0] other = (settled == probe_old) ? probe_new : probe_old;
+      board.mark_uncertain(probe_tag_number, other);
+      probe_tag(probe_tag_number, other, settled, 1,
+                "table write caught by rst_n, probed again long after the reset");
+    end
     traffic_on = 1;
     cycles(60);
   endtask
@@ -1221,6 +1332,7 @@ module msr_tb;
       logic [31:0] first_new = (first_old == entry_five) ? entry_twelve : entry_five;
       ahb_item_t caught;
       bit caught_done = 0;
+      bit early_probed;
 
       // access caught by hresetn
       if (!read_kind) board.mark_uncertain(written_tag, new_entry);
@@ -1244,6 +1356,20 @@ module msr_tb;
       #(0.7 * period_ns);
       for (int d = 0; d < PORTS; d++) sent_before -= sent[d];
       if (sent_before == 0) mismatch("no event was routed while hresetn was low");
+
+      // A write abandoned by hresetn has been performed or not by the time hresetn rises, so a
+      // probe taken then and one taken later agree.
+      early_probed = read_kind;
+      if (!read_kind) begin
+        fork
+          begin
+            probe_tag(written_tag, old_entry, new_entry, caught.done && !caught.error,
+                      $sformatf("table write caught by hresetn after %0.1f ns, probed as hresetn rose",
+                                delays[i]));
+            early_probed = 1;
+          end
+        join_none
+      end
 
       // release, with an access in the first hclk cycle after it
       if (first_write || first_read || first_illegal) begin
@@ -1284,10 +1410,16 @@ module msr_tb;
         mismatch($sformatf("CHILD_IN[15] read %0d after hresetn, expected %0d", value,
                            fifteen_count));
 
-      // table entries all old or all new
-      if (!read_kind)
-        probe_tag(written_tag, old_entry, new_entry, caught.done && !caught.error,
-                  $sformatf("table write caught by hresetn after %0.1f ns", delays[i]));
+      // table entries all old or all new, and unchanged since hresetn rose
+      if (!read_kind) begin
+        logic [31:0] settled;
+        wait (early_probed);
+        settled = board.routes.read(written_tag);
+        board.mark_uncertain(written_tag, settled == old_entry ? new_entry : old_entry);
+        probe_tag(written_tag, settled == old_entry ? new_entry : old_entry, settled, 1,
+                  $sformatf("table write caught by hresetn after %0.1f ns, probed again later",
+                            delays[i]));
+      end
       if (first_write) begin
         @(negedge clk);
         send_child(2, first_tag);
@@ -1828,6 +1960,27 @@ module msr_tb;
     parent_ready_percent = 100;
     cycles(100);
     traffic_on = 0;
+
+    // every child stalled with a full egress queue, which it then takes whole
+    clear_settings();
+    wait_quiet(30);
+    board.finish();
+    board.set_strict(1);
+    for (int d = 0; d < CHILDREN; d++) child_ready_percent[d] = 0;
+    for (int i = 0; i < EGRESS_CAPACITY; i++) begin
+      @(negedge clk);
+      for (int d = 0; d < CHILDREN; d++) send_child((d + 5) % CHILDREN, single[d]);
+    end
+    wait_quiet(20);
+    cycles(40);
+    if (child_out_valid !== 16'hFFFF)
+      mismatch($sformatf("child_out_valid is %04h with every egress queue full", child_out_valid));
+    child_ready_percent[15] = 100;
+    cycles(4);
+    for (int d = 0; d < 15; d++) child_ready_percent[d] = 50;
+    cycles(20);
+    for (int d = 0; d < 15; d++) child_ready_percent[d] = 100;
+    wait_delivered();
   endtask
 
   // Arbitration shares
@@ -1989,6 +2142,9 @@ module msr_tb;
     hresetn_rise_time = 0;
     idle_edges = 0;
     main_reset_seen = 0;
+    release_children = '0;
+    release_late_children = '0;
+    release_parent = 0;
     held_parent = 0;
     held_parent_valid = '0;
     held_parent_data = '0;
