@@ -10,7 +10,11 @@ BUILD := $(realpath build)
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
+include tools/clock_gates.mk
 include flow/flow.mk
+include flow/views.mk
+include flow/bus_plan.mk
+include flow/hold.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 EGRESS_DEPTH ?= $(shell sed -n 's/^ *parameter int EGRESS_DEPTH *= *\([0-9]*\).*/\1/p' rtl/msr.sv)
@@ -161,13 +165,27 @@ scan_sim_negative:
 
 FORCE:
 
+# Clock gating of the counters, on the RTL and the netlists
+include tests/clock_gates.mk
+
 # Whole sign-off of the routed layout, and the project's own checks beside it
+# Every check runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
 
+SIGNOFF_DIR := $(BUILD)/signoff
+OWN_CHECKS := scan_sim check_clock_tree check_bus_layers slvt xcheck clock_gates check_views hold_report
+
 signoff: gds
-	$(SIGNOFF)
-	$(MAKE) scan_sim SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v
-	$(MAKE) check_clock_tree
-	$(MAKE) check_bus_layers
-	$(MAKE) slvt SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def"
-	$(MAKE) xcheck
+	rm -f $(SIGNOFF_DIR).failed
+	$(SIGNOFF) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+	@for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def" \
+	    HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ROUTE_DIR)/msr_final.spef HOLD_SDC=constraints/msr_func.sdc \
+	    HOLD_LOGS="$(PLACE_DIR)/logs/asap7/msr/base/4_1_cts.log $(PLACE_DIR)/logs/asap7/msr/base/5_1_grt.log $(PLACE_DIR)/logs/asap7/msr/eco/6_0_eco.log" \
+	    || echo $$check >> $(SIGNOFF_DIR).failed; \
+	done
+	@tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || { echo "sign-off did not pass: $$(tail -1 $(SIGNOFF_DIR).log)"; exit 1; }
+	@test ! -s $(SIGNOFF_DIR).failed || { echo "own checks failed: $$(cat $(SIGNOFF_DIR).failed | tr '\n' ' ')"; exit 1; }
+	@echo "SIGNOFF PASS and every own check passed"
