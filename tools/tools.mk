@@ -1,6 +1,6 @@
 # Tool commands and options, included by the top Makefile
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # Synthesis
