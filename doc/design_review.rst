@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 only the customer's requirements and the plan. They worked concrete cases through it step by step
 (ordinary traffic, limits, errors and mode changes, and the budgets) and reported only faults they
 could show with a failing case. Findings R1 to R9 come from that review. A second review of the
-fixed plan found C1 and C2. The specification describes the design with all fixes in place.
+fixed plan found C1 and C2. Reading the routed design and its records against the plan found C3
+to C7. The specification describes the design with all fixes in place.
 
 The last column names the testbench run (``test=NAME``) or the layout check that covers each
 finding.
@@ -115,3 +116,50 @@ finding.
        delayed internal reset. The slave holds the access with wait states until its reset and
        acknowledges are idle, then performs it.
      - ``test=fabric_reset``
+   * - C3
+     - The crossing entry for the fabric reset synchronizer's first flop stated that the flop
+       samples a timed input, while the functional constraints bounded ``hresetn`` as an
+       asynchronous port with its removal check cut, so nothing checked that the release meets
+       the first ``hclk`` edge after it.
+     - moderate
+     - ``hresetn`` has the AHB-Lite input delay against ``hclk``, so recovery and removal are
+       checked at both synchronizer flops, and its assertion to the AHB outputs is bounded by one
+       period plus that delay. The entry's reason names the constraint.
+     - sign-off slack (recovery and removal), sign-off sdc, ``test=fabric_reset``
+   * - C4
+     - Four mutants of the second draw survived. With a full egress queue and ready held low, the
+       unqualified output transfer of child 15 was never tried. The exact cycle at which the
+       ports become ready after a reset was not checked, nor were the counters' gated clocks.
+     - moderate
+     - Better tests: full queues held on every child, the exact ready and first-access cycles
+       after each reset (now stated in the interface), a table write caught by ``rst_n`` probed
+       twice, and a clock gate bench on the RTL and the netlists. Two survivors remain: the
+       counter gate (caught by the clock gate bench, which sign-off does not run) and child 15's
+       data while its valid is low in reset, which the interface leaves free.
+     - ``test=backpressure``, ``test=main_reset``, ``make clock_gates``, run record "Mutants of
+       the second draw"
+   * - C5
+     - The bus layer check measured each bus from its launch register to the first logic. Measured
+       over the whole route, four of six buses were under 80% on their pair (lane results 32.9%),
+       because the buffers and inverters of repair had no layer pair.
+     - serious
+     - The check walks every segment to every load. The flow sets the pairs through inverters and
+       again before global routing.
+     - ``make check_bus_layers`` and its negative case
+   * - C6
+     - About 7,900 hold buffers took the routed design from 55,500 to 64,700 cells. Most were
+       caused by clock arrival: the fabric tree 165 ps ahead of the main one (crossings in
+       shift), SRAM clock pins after their launch registers, and chain hops between leaves
+       that part high in the tree.
+     - moderate
+     - The fabric clock is delayed to the main one's insertion, SRAM clocks are taken one level
+       higher, and the chains are re-ordered along the tree. The routed design holds 2,914 hold
+       buffers.
+     - ``make hold_report``, run record "Hold buffers by endpoint class"
+   * - C7
+     - The outline was fixed at RTL freeze but the floorplan still derived it from the netlist's
+       area on every run, so a netlist change would have moved it.
+     - minor
+     - Core and die are fixed numbers in the floorplan script, with their derivation in the
+       specification.
+     - floorplan check in CI (``frozen_outline``), sign-off goal ``die_area_um2``

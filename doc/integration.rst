@@ -3,46 +3,19 @@ Cormorant-MSR integration
 
 Cormorant-MSR is delivered as one flat hard block, ``msr``, for placement between the two core
 rows of a cluster. Its ports and their behaviour are specified in the interface document
-(Cormorant-MSR interface), and its design in the specification.
+(Cormorant-MSR interface), its design in the specification, and its long buses in the bus plan.
+The README gives the sign-off state and the open items. Figures below come from the routed layout
+route-tree and the views that ``make views`` writes from it, unless another run is named.
 
 
-Views
------
+Outline and pins
+----------------
 
-The Makefile builds all views from a clean checkout and the installed tools. Open items and the sign-off state
-are listed in the README.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Contents
-   * - GDS
-     - the routed block, merged with the cell and macro layouts
-   * - abstract LEF
-     - outline, pins, M1 to M7 obstructed over the whole outline, supply pins on M9
-   * - Liberty
-     - timing model of the block at the slow (SS 0.63 V 100 C) and fast corners
-   * - netlist
-     - flat Verilog netlist with the scan chains stitched, and the length of each chain
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``, with clocks, port delays and the written
-       exceptions
-   * - bus plan
-     - each long bus with its stations, their locations, its layer pair and the routed share on
-       that pair
-   * - child-link pin order
-     - every child link pin with its edge, layer and position, written from the routed layout
-
-The Liberty model rests on the typical-only SRAM views with a 10% derate, so its SRAM timing is
-an estimate.
-
-
-Pins and clock entry
---------------------
+The die is 314.28 x 107.46 um, fixed at RTL freeze, with the core 2.16 um inside each edge. The
+block is placed unrotated, with child links 0 to 7 on the north edge and 8 to 15 on the south
+edge, west to east, so that each child's pins face the neuron core above or below its own egress
+queue. The parent link, AHB-Lite, ``hclk``, the resets and the scan ports are on the west edge,
+and ``clk`` at the southwest corner, where the cluster spine ends.
 
 .. list-table::
    :header-rows: 1
@@ -53,49 +26,147 @@ Pins and clock entry
      - Pins
    * - north
      - M5
-     - child links 0 to 7, west to east, each child's pins in one span over its own egress queue
+     - child links 0 to 7, west to east, each child's 68 pins in one span of about 34 um
    * - south
      - M5
-     - child links 8 to 15, west to east, in the same way
+     - child links 8 to 15, in the same way
    * - west
      - M4
      - parent link, AHB-Lite, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``scan_in``,
        ``scan_out``
    * - southwest corner
-     -
+     - M4
      - ``clk``
 
-Each child span holds 68 pins (valid and 32 data bits each way, and the two ready bits), so the
-neighbouring core connects to one span of about 34 um. ``clk`` enters at the southwest corner,
-where the cluster spine ends. The block's own tree keeps insertion from that pin to the registers
-and SRAMs under 350 ps and skew under 80 ps. ``hclk`` is asynchronous to ``clk`` and has its own
-tree in the west column. The external delays that the block was closed against are given in the
-interface document, section Ports, and the chip must meet them at the pins.
+The pin order document (Pin order) lists every pin of each edge in order, with
+its bit, layer and coordinate, written from the routed layout by ``make pin_order``. A neuron
+core row lines up with the block when core ``k`` of the north row sits over child link ``k`` and
+core ``k`` of the south row under child link ``8 + k``, each core's link pins facing its span.
+
+
+Clocks
+------
+
+``clk`` (1.0 GHz) enters at the southwest corner and ``hclk`` (500 MHz, asynchronous to ``clk``)
+on the west edge. The block's own trees bring both to their registers. ``hclk`` is delayed at
+its port to about the insertion of ``clk``, so that scan shift, which times both clocks together,
+needs no hold delay between them. Insertion from the clock pin to the registers and SRAMs, from
+the Liberty views (clock tree paths at zero input slew):
+
+========== =================== ===================
+Corner     ``clk``             ``hclk``
+========== =================== ===================
+SS         228 to 305 ps       305 to 323 ps
+TT         178 to 238 ps       228 to 239 ps
+FF         153 to 206 ps       184 to 192 ps
+========== =================== ===================
+
+``make check_clock_tree`` measures ``clk`` on the extracted layout at 307 ps of insertion and 64 ps
+of skew at SS, against the specification's 350 ps and 80 ps; the SRAM clock pins are the earliest
+sinks (243 to 277 ps at SS).
+
+
+Port budgets
+------------
+
+The block was closed against these external delays, counted from the mean clock arrival at the
+block's registers, with a BUFx4 driving each input and 5 fF on each output. The chip must meet
+them at the pins, with the insertion above taken into account.
+
+=================== ====== ====================== ==================== ==================
+Interface           Mode   Clock                  Input delay          Output delay
+=================== ====== ====================== ==================== ==================
+child links         func   ``clk``                0 to 400 ps          0 to 400 ps
+parent link         func   ``clk``                0 to 550 ps          0 to 550 ps
+AHB-Lite            func   ``hclk``               0 to 1.0 ns          0 to 1.0 ns
+``hresetn`` release func   ``hclk``               0 to 1.0 ns          \-
+scan ports          shift  ``clk`` (10 ns)        0 to 2.0 ns          0 to 2.0 ns
+=================== ====== ====================== ==================== ==================
+
+``rst_n`` is asynchronous and bounded by one ``clk`` period to the synchronizer. The SDC of
+each mode, written by ``make views`` with the reference registers of this layout, holds these
+budgets and the written exceptions.
 
 
 Resets
 ------
 
-``rst_n`` and ``hresetn`` may be asserted at any time, without regard to the clocks, and each can
-be used alone. Each must stay low for at least four cycles of its own clock, with the clock
-running. ``hresetn`` follows the AHB-Lite rule and is released by the system after an ``hclk``
-edge. The table keeps its contents through both resets and is unknown at power-up, so software
-writes every entry that traffic will use before the traffic starts. The counters clear on
-``rst_n`` only.
+Each reset can be used alone, and they can be released in either order.
 
+* ``rst_n`` resets the main domain: all link ready and valid outputs fall at once, the events in
+  the block are discarded and the counters clear. Counting as edge 1 the first ``clk`` edge at
+  which ``rst_n`` is high, the ready outputs rise after edge 5. While the main domain is in reset
+  the AHB-Lite slave answers every access with ERROR.
+* ``hresetn`` resets the AHB-Lite slave and its side of the crossings. The outputs hold
+  ``ahb_hreadyout`` high and OKAY while it is low. It must be released after a rising ``hclk``
+  edge, within the AHB-Lite input budget, as the bus protocol requires; the release is timed
+  against ``hclk``. An access in the first cycle after the release is held with wait states and
+  then performed.
 
-Scan
-----
-
-``scan_en`` is low in functional operation. In scan shift it is high, and ``clk`` and ``hclk`` both
-come from the tester at 10 ns. The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``,
-with lockup latches where a chain changes clock domain. Their lengths differ by less than 10% and
-are given with the netlist.
+The table keeps its contents through both resets and is unknown at power-up, so software writes
+every entry that traffic will use before the traffic starts. Each reset must stay low for at
+least four cycles of its own clock, with the clock running.
 
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on M9. The block's grid uses M8 and M9 only. Its static IR
-drop is held to 2% of 0.63 V per rail within the block, estimated at 1 to 3 mV, and the chip's own
-drop adds to it.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 0.8 um wide and running the full
+height of the die: VDD every 3.24 um from x = 4.38 um (95 straps), VSS every 3.24 um from
+x = 2.76 um (96 straps). The block has no M8 straps. The chip's grid should cross every strap
+with its own M8 or pad-layer straps, or drop vias onto each, along the whole height.
+
+Sign-off's static analysis feeds each rail over all its straps, so its figure is the block's own
+drop: 1.63% on VDD and 1.06% on VSS (sign-off run of route-tree), at the parent buffers, and
+under 1.2% elsewhere.
+The chip's drop down to the straps adds to it, within the 2% that the specification allows for
+the two levels together.
+
+
+Scan
+----
+
+``scan_en`` is low in functional operation. In scan shift it is high, both resets are held
+inactive, and ``clk`` and ``hclk`` both come from the tester at 10 ns. The block has 16 chains,
+from ``scan_in[k]`` to ``scan_out[k]``, of 815 or 816 flops. Chain 15 passes from ``clk`` flops to
+``hclk`` flops through one lockup latch. The scan flops have only an inverted output, so a chain
+inverts the data when its length is odd. The chains are ordered along the clock tree after it is
+built; the chain file beside the netlist gives each chain's flops in order. ``make scan_sim``
+shifts a pattern through every chain of the routed netlist.
+
+
+Views
+-----
+
+``make views`` writes these into ``build/views/`` from the routed database. ``make check_views``
+holds the abstract to the layout and the Liberty to the router's timing of the routed layout.
+
+================================= =================================================================
+File                              Contents
+================================= =================================================================
+``msr.gds``                       routed block, merged with the cell layouts; the SRAMs are empty
+                                  cells, to be filled with the memory layouts at the chip
+``msr.lef``                       abstract: outline, pins, every layer obstructed over the die
+``msr.v``                         netlist without physical cells (taps, fillers)
+``msr_physical.v``                netlist with every cell and the supplies
+``msr_ss.lib``, ``_tt``, ``_ff``  timing model at SS (0.63 V, 100 C), TT and FF, one session each
+``msr_ss.spef``, ``_tt``, ``_ff`` parasitics; the kit has one set of extraction rules, so the three
+                                  are the same wires
+``msr_func.sdc``, ``msr_shift.sdc`` constraints of each mode, with the budgets' reference registers
+                                  of this layout written in
+================================= =================================================================
+
+
+Limits of the views and estimates
+---------------------------------
+
+* The SRAMs have typical views only. Every corner uses them with twice the cell derate (10%), so
+  SRAM paths in the timing and the Liberty are estimates.
+* The macro power is the specification's estimate (3 mW a bank, 4 mW a parent buffer at full
+  rate), so the power figure and the drop at the SRAMs are estimates.
+* The Liberty views carry the constraints' derates in setup and hold, but clock to output is
+  not derated, so a top that sets no derate of its own reads outputs about 5% early. Path
+  exceptions with ``-through`` are left out of the models, among them the bounds of the reset
+  paths to the ports.
+* The abstract obstructs every layer over the whole die, so the chip routes no wires across the
+  block.

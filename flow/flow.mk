@@ -14,8 +14,8 @@ CTS_SCRIPTS = $(MSR_ROOT)/flow/clock_tree_setup.tcl $(MSR_ROOT)/flow/clock_tree_
   $(MSR_ROOT)/flow/scan_restitch.tcl
 ECO_SCRIPTS = $(MSR_ROOT)/flow/eco_shift_hold.tcl $(MSR_ROOT)/flow/eco_report.tcl
 FINAL_SCRIPTS = $(MSR_ROOT)/flow/final_setup.tcl
-PLACE_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ECO_SCRIPTS) $(FINAL_SCRIPTS),\
-  $(wildcard $(MSR_ROOT)/flow/*.tcl)) $(MSR_ROOT)/flow/bus_plan.csv $(PLACE_CONFIG)
+PLACE_SCRIPTS = $(addprefix $(MSR_ROOT)/flow/,floorplan.tcl scan_swap.tcl slices.tcl pins.tcl macros.tcl \
+  regions.tcl pdn.tcl bus_nets.tcl bus_plan.csv scan_stitch.tcl) $(MSR_ROOT)/tools/bus_layers.tcl $(PLACE_CONFIG)
 ROUTE_DIR ?= $(MSR_ROOT)/build/route
 
 # The netlist and SDC are copied in by hand and marked old, or every call would redo every stage
