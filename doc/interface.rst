@@ -588,7 +588,7 @@ end with OKAY, and then it was performed (a counter read then returns a value fr
 reset). Any other access in progress when ``rst_n`` falls, and any access while it is low,
 ends with ERROR. A table write that ends with ERROR in this way was performed in all four copies or
 in none. After ``rst_n`` rises, an access whose address phase is sampled at or before the second
-``hclk`` edge after ``clk`` edge 4 (counted as above) still gets ERROR without wait states, and
+``hclk`` edge after ``clk`` edge 4 (counted as above) still gets the two ERROR cycles at once, and
 accesses sampled from the third such edge on are served. The two-flop synchronizers make this
 boundary exact in simulation. In silicon it can move by one ``hclk`` edge.
 

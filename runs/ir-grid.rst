@@ -56,19 +56,20 @@ record place-grid-m8).
 Result
 ------
 
-Sign-off run eco-a, on the layout with this grid (the hold ECO and the timed ``hresetn``
-release included), passed ``ir`` with 1.43% on VDD and 0.95% on VSS.
+Sign-off run eco-a, on the layout with this grid and stacks with all the cuts a strap holds (the
+hold ECO and the timed ``hresetn`` release included), passed ``ir`` at 1.43% on VDD and 0.95% on
+VSS. With the four-cut stacks below, the release run passed at 1.63% and 1.06%.
 
-====================== ================ ================
-Region                 VDD / VSS before VDD / VSS after
-====================== ================ ================
-parent buffers         5.29% / 3.38%    1.43% / 0.95%
-table banks            1.39% / 1.41%    0.59% / 0.63%
-lane 3 slice, north    0.76% / 1.21%    0.70% / 0.34%
-lane 0 slice, north    0.85% / 1.09%    0.51% / 0.39%
-west column cells      0.66% / 0.58%    0.36% / 0.32%
-bank row (any slice)   0.22% / 0.21%    0.08% / 0.09%
-====================== ================ ================
+====================== ================ ================ ================
+Region                 VDD / VSS before eco-a            release run
+====================== ================ ================ ================
+parent buffers         5.29% / 3.38%    1.43% / 0.95%    1.63% / 1.06%
+table banks            1.39% / 1.41%    0.59% / 0.63%    0.59% / 0.63%
+lane 3 slice, north    0.76% / 1.21%    0.70% / 0.34%    1.11% / 0.58%
+lane 0 slice, north    0.85% / 1.09%    0.51% / 0.39%    0.38% / 0.45%
+west column cells      0.66% / 0.58%    0.36% / 0.32%    0.64% / 0.46%
+bank row (any slice)   0.22% / 0.21%    0.08% / 0.09%    0.11% / 0.13%
+====================== ================ ================ ================
 
 Width of the stack landings
 ---------------------------

@@ -21,3 +21,13 @@ shift-hold-40,2026-12-21,de71337,clock tree,,,-9.6,,,,,"shift-mode hold repair a
 route-final,2026-12-21,4c984a8,final,39.9,0.0,,0,0,10404,64732,"flow report after routing with the banks abutted: 0 router violations; clock at SS 289.6 ps mean, 315.3 ps max, 42.7 ps skew"
 signoff-1,2026-12-21,4c984a8,sign-off,45.4,0.0,-8.4,0,0,10404,64732,"whole run: 25 passed; crossings unlisted, IR drop 5.29% on VDD, shift hold -8.4 ps at FF on 3 scan input paths"
 signoff-2,2026-12-21,2b1b5ac,sign-off,45.4,0.0,-8.4,0,0,10404,64732,"whole run: SIGNOFF OPEN, 26 passed, ir and slack open"
+eco-a,2026-12-21,8dd386c,sign-off,31.8,0.0,9.4,0,3,10266.8,64322,"new grid with cuts across the strap's width, timed hresetn release, hold ECO in shift (72 buffers); ir 1.43% and 0.95%, every slack item passed; drc M7.W.2 at 3 parent-buffer stacks; scripts uncommitted on top of 8dd386c"
+grt-shift,2026-12-21,8dd386c,final,-51.4,,10.2,0,,,,"shift-mode hold repair after global routing: 470 buffers on a -32 ps estimate broke the request synchronizer's crossing bound in func; dropped"
+bus-layers-whole,2026-12-21,8695dcb,bus layer check,,,,,,,,"whole-route measure on route-final: lane_result 32.9%, parent_dispatch 61.1%, up 38.6%, table_write 36.3% under 80%; route-tree 87.9% to 99.8%"
+hold-tree,2026-12-21,4ef096d,global route,23.3,0.0,14.9,0,,,63664,"trial: hclk delayed 17 stages, SRAM taps one level up; hold buffers 7873 to 6763 on route-final's placement"
+chains-tree,2026-12-21,4ef096d,global route,24.5,0.0,15.0,0,,,,"trial: chains re-ordered along the tree; hold buffers 6761 to 2905, scan hop class 4576 to 311, scan_sim passes"
+route-tree,2026-12-21,4ef096d,final,41.5,0.0,12.2,0,0,9867.1,59349,"all closure changes through the ECO (56 buffers); 2914 hold buffers; global route 5864 tracks over derated capacity, all with free tracks; buses 87.9 to 99.8%"
+signoff-3,2026-12-21,4ef096d,sign-off,37.1,0.0,12.4,0,0,9867.1,59349,"route-tree: 26 passed, only the pending rows of ir and slack failed with nothing under them; ir 1.63% and 1.06%"
+mutants-seed2,2026-12-21,3b37c9a,bench and mutants,,,,,,,,"second draw 28 of 30 (was 26) and 20 of 20, first draw 30 of 30 and 20 of 20; coverage 99.8% lines, 99.4% branches; survivors 24 (counter clock gate, caught by make clock_gates) and 25 (child 15 data while valid is low in reset)"
+views-route-final,2026-12-21,bbe4d48,views,,,,,,,,"abstract equal to the DEF (1359 pins); Liberty within 0.64 ps of the router's timing at 13 ports, SS, TT and FF; byte-identical in four builds"
+release,2026-12-21,e1baab5,sign-off,37.1,0.0,12.4,0,0,9867.1,59349,"make signoff from a clean checkout: SIGNOFF PASS, 28 passed, and every own check passed; final DEF identical to route-tree; 43 minutes at eight threads"
