@@ -534,24 +534,39 @@ and local nets), against the limit of 350 ps, and skew under 80 ps. The H-tree f
 balances the far east queues with the near ones, although they sit farthest from the clock entry.
 These figures are estimates until the clock tree is built.
 
-``hclk`` has its own small tree in the west column, with about 100 ps of insertion.
+As built, the tree builder makes the tree from SLVT buffers with its top levels on M6 and M7,
+rather than a separately placed trunk. Each SRAM clock pin has a buffer of its own, fed one level
+above the nearest leaf, so the SRAMs are clocked a stage before the registers that feed them; the
+routed tree has 307 ps of insertion and 64 ps of skew at SS, SRAM pins included. The scan chains
+are re-ordered along the tree once it is built, so that neighbours in a chain share a leaf.
+
+``hclk`` has its own small tree in the west column. A chain of buffers at its port delays it to
+the insertion of ``clk`` (about 305 to 323 ps at SS), so that scan shift, which times both clocks
+together, needs no hold delay between the domains.
 
 
 Power grid
 ----------
 
-Power uses M8 and M9 only, with the supply pins on M9, so M1 to M7 stay free for signals. The
-cells' own rails reach the M8 and M9 mesh through via stacks at a pitch of about 10 um. Each SRAM's
-M4 supply stripes (every 0.77 um along the macro's height) reach the M9 straps through V4 to V8
-stacks.
+Power uses M9 only, with the supply pins on M9, so M1 to M7 stay free for signals. The straps of
+each net are 0.8 um wide every 3.24 um, full height. There are no M8 straps, because an M8 strap
+along the rails would cut the rails of the other net beneath it off from M9. The cells' M1 and M2
+rails reach the straps through via stacks of one column at every crossing. Each SRAM's M4 supply
+stripes (every 1.54 um of each net along the macro's height) reach every strap that crosses them
+through V4 to V8 stacks, of one column at the banks and of four cuts on V4 and V6 to V8 at the
+parent buffers.
 
-The static drop is estimated per bank. A bank takes 3 mW at 0.63 V, which is 4.8 mA. About 100
-stacks share it, 48 uA each. A V4 to V8 stack has about 46 ohm (11.8, 11.8, 8.2, 8.2 and 6.3 ohm
-for V4 to V8 in the kit's extraction values), so it drops about 2.2 mV. The rails between stacks
-add under 1 mV. The estimate is therefore 1 to 3 mV per rail against the limit of 12.6 mV (2% of
-0.63 V). For the analysis we add 3 mW per bank and 4 mW per parent buffer at full rate, as the
-customer's requirements give them, and these figures are estimates. The 2% is the share of this
-block, because at chip level the drops of the levels add.
+The drop is set by the stacks into the SRAMs. Sign-off takes 5.8 mW for a bank and 9.5 mW for a
+parent buffer at full rate, which is 8.3 mA and 13.6 mA at 0.7 V. A parent buffer (8.36 um wide)
+lies under two or three straps of each net, so about 34 stacks of 18 stripes share its current.
+A V4 to V8 stack with one cut per layer has about 46 ohm (11.8, 11.8, 8.2, 8.2 and 6.3 ohm in the
+kit's extraction values), and with four cuts on V4 and V6 to V8 about 20 ohm, of which the single
+V5 cut is 11.8. That gives about 8 mV, and the M4 stripes between stacks add a few mV. Sign-off
+reads 11.4 mV at the parent buffers, 1.63% of the 0.7 V at which it analyses the grid, and
+under 1.2% elsewhere, against the limit of 2%. The first grid, with half as many straps and single-cut stacks, dropped
+5.3% there (run record "Static IR drop at the parent buffers"). The macro powers follow the
+customer's 3 mW per bank and 4 mW per parent buffer and are estimates. The 2% is the share of
+this block, because at chip level the drops of the levels add.
 
 
 Long buses
