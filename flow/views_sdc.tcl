@@ -1,6 +1,6 @@
 # Constraints of one mode as the routed block is timed, for hand-off
 # The project's SDC counts port budgets from the mean clock arrival of this layout. Written out,
-# each budget names the register that stands at that mean, so the file needs no helper procs.
+# each budget names the register that stands at that mean, so the file needs no procs of its own.
 
 foreach lib $::env(MSR_LIBS) {
   read_liberty $lib

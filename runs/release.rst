@@ -64,5 +64,15 @@ Estimates and what was not run
 
 Paths through the SRAMs rest on their typical views with twice the derate, and the macro power
 on the specification's figures, so the timing at the SRAMs, the power and the IR drop are
-estimates. Sign-off's DRC ran the deck on a sample of the die's windows. ``--release`` was run
-afterwards on the same build (below).
+estimates. Sign-off's DRC ran the deck on a sample of the die's windows (71 of 352).
+
+Release bars
+------------
+
+On the same build, ``signoff run signoff/msr.toml --release -j 8`` took 28 minutes and ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with those that the release run wrote to
+``runs/signoff.csv``, and all 21 agreed.

@@ -31,3 +31,4 @@ signoff-3,2026-12-21,4ef096d,sign-off,37.1,0.0,12.4,0,0,9867.1,59349,"route-tree
 mutants-seed2,2026-12-21,3b37c9a,bench and mutants,,,,,,,,"second draw 28 of 30 (was 26) and 20 of 20, first draw 30 of 30 and 20 of 20; coverage 99.8% lines, 99.4% branches; survivors 24 (counter clock gate, caught by make clock_gates) and 25 (child 15 data while valid is low in reset)"
 views-route-final,2026-12-21,bbe4d48,views,,,,,,,,"abstract equal to the DEF (1359 pins); Liberty within 0.64 ps of the router's timing at 13 ports, SS, TT and FF; byte-identical in four builds"
 release,2026-12-21,e1baab5,sign-off,37.1,0.0,12.4,0,0,9867.1,59349,"make signoff from a clean checkout: SIGNOFF PASS, 28 passed, and every own check passed; final DEF identical to route-tree; 43 minutes at eight threads"
+release-bars,2026-12-21,e1baab5,sign-off,37.1,0.0,12.4,0,0,9867.1,59349,"signoff run --release on the release build: SIGNOFF PASS, 29 passed, record 21 of 21"
