@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Every run of the testbench that design.json lists, in the Poppy simulator.
+"""Every run of the testbench that design.json (or --design) lists, in the Poppy simulator.
 
 A run passes when poppy exits with 0, its last line is BENCH PASS and no line says BENCH FAIL.
+Poppy's own warning lines do not count as the last line, because on a netlist it closes the log
+with a summary of its warnings.
 """
 
 import argparse
@@ -30,10 +32,12 @@ def main():
     parser.add_argument("out_dir", type=pathlib.Path)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", help="run only the entry with these plusargs")
+    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"))
+    parser.add_argument("--netlist", type=pathlib.Path, help="a gate-level netlist in place of the design's files")
     arguments = parser.parse_args()
     arguments.out_dir.mkdir(parents=True, exist_ok=True)
 
-    design = json.loads(pathlib.Path("design.json").read_text())
+    design = json.loads(arguments.design.read_text())
     bench = design["bench"]
 
     # Sources and options, as sign-off builds the bench
@@ -44,7 +48,12 @@ def main():
         words += ["-D", define]
     words += ["--timescale", bench.get("timescale") or "1ns/1ps"]
     words += ["--top", bench["top"], "--threads", str(arguments.threads), "--cache", str(arguments.out_dir / "cache")]
-    words += listed(design["files"]) + listed(bench["files"])
+    words += [str(arguments.netlist)] if arguments.netlist else listed(design["files"])
+    words += listed(bench["files"])
+
+    # A netlist runs with the kit's cell models and without their timing paths and checks
+    if arguments.netlist:
+        words += ["-nospecify", "-v", "build/xcheck/models/asap7_cells.v"]
 
     # Models of the kit's cells and the macros, which sign-off supplies by itself
     for model in sorted(pathlib.Path("tb/models").glob("*.v")):
@@ -65,7 +74,8 @@ def main():
         command = ["poppy", "sim", *words, *plusargs.split(), f"+period_ns={period:g}"]
         with log.open("w") as output:
             status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
-        lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
+        lines = [line.strip() for line in log.read_text(errors="replace").splitlines()
+                 if line.strip() and not line.startswith("poppy: warning:")]
         passed = status == 0 and lines and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
         print(f"{'PASS' if passed else 'FAIL'}  {plusargs or '(no plusargs)'}" + ("" if passed else f"  (exit {status}, see {log})"))
         if not passed:
