@@ -95,6 +95,9 @@ ci:
 	$(MAKE) detail_place
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) parity_source
+	$(MAKE) parity_drop
+	$(PARITY_SIGNOFF) --only $(CI_PARITY_SIGNOFF_CHECKS) --out build/signoff_parity_ci
 
 # Control outputs known after reset
 # The testbench starts from X in four states, on the RTL and on the netlist with the kit's cell
@@ -164,6 +167,10 @@ scan_sim_negative:
 	@echo "scan_sim failed on the cut hop, as it must"
 
 FORCE:
+
+# Release 1.1
+include eco/parity.mk
+include flow/parity.mk
 
 # Clock gating of the counters, on the RTL and the netlists
 include tests/clock_gates.mk
