@@ -156,7 +156,7 @@
  
      traffic_on = 0;
      reading = 0;
-@@ -2127,6 +2154,703 @@
+@@ -2127,6 +2154,706 @@
      board.count_only = 0;
    endtask
  
@@ -331,10 +331,13 @@
 +      level.push_back(held);
 +      if (i + 1 >= ready_log.size()) continue;
 +      wanted = held + ((count_taken && taken_log[i]) ? 1 : 0) < limit;
-+      if (ready_log[i + 1] != wanted && ++wrong <= 10)
-+        mismatch($sformatf("%s is %b after edge %0d with %0d held%s, expected %b", port,
-+                           ready_log[i + 1], start + i, held,
-+                           (count_taken && taken_log[i]) ? " and one taken" : "", wanted));
++      if (ready_log[i + 1] != wanted) begin
++        wrong++;
++        if (wrong <= 10)
++          mismatch($sformatf("%s is %b after edge %0d with %0d held%s, expected %b", port,
++                             ready_log[i + 1], start + i, held,
++                             (count_taken && taken_log[i]) ? " and one taken" : "", wanted));
++      end
 +    end
 +    if (wrong > 10) mismatch($sformatf("%s broke its ready rule at %0d more edges", port, wrong - 10));
 +  endfunction
@@ -860,7 +863,7 @@
    initial begin : main
      int test_hash;
  
-@@ -2211,6 +2935,7 @@
+@@ -2211,6 +2938,7 @@
        "backpressure": test_backpressure();
        "arbitration": test_arbitration();
        "counters": test_counters();

@@ -3,24 +3,27 @@
 
 PARITY_DIR := $(BUILD)/parity
 PARITY_SOURCE := $(PARITY_DIR)/source
-PARITY_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+PARITY_PATCHES := eco/rtl.patch eco/bench.patch eco/xcheck.patch
 PARITY_DESIGN := $(PARITY_SOURCE)/design.json
 PARITY_RTL = $(addprefix $(PARITY_SOURCE)/,$(RTL))
 
 .PHONY: parity_source parity_lint parity_synth parity_equivalence parity_equivalence_negative
 
 # Patched copy
-# rtl/, tb/ and design.json are copied and patched under the build folder, and the copy's
-# design.json names the copied files by their paths from the project's root.
+# rtl/, tb/, the four-state bench and design.json are copied and patched under the build
+# folder, and the copy's design.json names the copied files by their paths from the project's
+# root.
 parity_source: $(PARITY_DESIGN)
 
 $(PARITY_DIR)/source.sha256: FORCE
-	$(call stamp,$(RTL) $(wildcard tb/*.sv tb/models/*.v) design.json $(PARITY_PATCHES) eco/parity.mk,)
+	$(call stamp,$(RTL) $(wildcard tb/*.sv tb/models/*.v) design.json tests/msr_xcheck_tb.sv $(PARITY_PATCHES) eco/parity.mk,)
 
 $(PARITY_DESIGN): $(PARITY_DIR)/source.sha256
 	rm -rf $(PARITY_SOURCE)
 	mkdir -p $(PARITY_SOURCE)
+	mkdir -p $(PARITY_SOURCE)/tests
 	cp -r rtl tb design.json $(PARITY_SOURCE)/
+	cp tests/msr_xcheck_tb.sv $(PARITY_SOURCE)/tests/
 	for patch in $(PARITY_PATCHES); do patch -p1 -s -d $(PARITY_SOURCE) < $$patch || exit 1; done
 	python3 -c 'import json,sys; p=sys.argv[1]; d=json.load(open(p+"/design.json")); \
 	  at=lambda f: "build/parity/source/"+f if f.startswith(("rtl/","tb/")) else f; \

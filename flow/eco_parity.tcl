@@ -470,7 +470,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
     B1 $high B2 $select(odd,$half) Y $word
 }
 
-puts "ECO: [llength $new_cells] cells added, [llength $removed_cells] removed"
+puts "ECO: [llength $new_cells] cells added, [llength $removed_cells] removed,\
+  [llength [lsort -unique $changed_nets]] nets made or reconnected"
 puts "ECO: removed [join $removed_cells { }]"
 
 if {[info exists ::env(MSR_ECO_NETLIST)]} {

@@ -44,3 +44,9 @@ $(PARITY_ROUTE_DIR)/msr_final.def $(PARITY_ROUTE_DIR)/msr_final.gds &: $(PARITY_
 	cp $(PARITY_RESULTS)/6_final.def $(PARITY_ROUTE_DIR)/msr_final.def
 	cp $(PARITY_RESULTS)/6_final.gds $(PARITY_ROUTE_DIR)/msr_final.gds
 	cp $(PARITY_RESULTS)/6_final.spef $(PARITY_ROUTE_DIR)/msr_final.spef
+
+# Insertion delay and skew of the main clock on the layout of 1.1, as for 1.0
+.PHONY: parity_check_clock_tree
+
+parity_check_clock_tree: $(PARITY_ROUTE_DIR)/msr_final.def
+	MSR_DEF=$< MSR_SPEF=$(PARITY_ROUTE_DIR)/msr_final.spef $(CLOCK_TREE_CHECK)

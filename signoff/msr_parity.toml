@@ -88,8 +88,87 @@ top = "msr_tb"
 files = ["build/parity/source/tb/msr_model.sv", "build/parity/source/tb/msr_tb.sv"]
 plusargs = ["+test=parity_drop"]
 
+# Targets of the ECO, derived in the document of release 1.1, section Targets
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 168
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 64
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1640
+
 [frozen]
 start = "build/route/msr_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-except = []
-reason = "the ECO adds logic to the ingress queues and the parent receive buffer on the routed database of 1.0, and leaves its placement, clock tree, pins and outline as released"
+# The gates that the ECO stage sweeps once their loads are gone: each ingress queue's old parity
+# tree and the inputs of the parent receive counters, with the hold buffers on them. The stage's
+# log lists them (ECO: removed).
+except = [
+  "u_lane[0].u_ingress[0]._090_", "u_lane[0].u_ingress[0]._091_", "u_lane[0].u_ingress[0]._092_",
+  "u_lane[0].u_ingress[0]._093_", "u_lane[0].u_ingress[0]._094_", "u_lane[0].u_ingress[0]._095_",
+  "u_lane[0].u_ingress[0]._096_", "u_lane[0].u_ingress[0]._097_", "u_lane[0].u_ingress[0]._098_",
+  "u_lane[0].u_ingress[1]._093_", "u_lane[0].u_ingress[1]._094_", "u_lane[0].u_ingress[1]._095_",
+  "u_lane[0].u_ingress[1]._096_", "u_lane[0].u_ingress[1]._097_", "u_lane[0].u_ingress[1]._098_",
+  "u_lane[0].u_ingress[1]._099_", "u_lane[0].u_ingress[1]._100_", "u_lane[0].u_ingress[1]._101_",
+  "u_lane[0].u_ingress[2]._085_", "u_lane[0].u_ingress[2]._086_", "u_lane[0].u_ingress[2]._087_",
+  "u_lane[0].u_ingress[2]._088_", "u_lane[0].u_ingress[2]._089_", "u_lane[0].u_ingress[2]._090_",
+  "u_lane[0].u_ingress[2]._091_", "u_lane[0].u_ingress[2]._092_", "u_lane[0].u_ingress[2]._093_",
+  "u_lane[0].u_ingress[3]._085_", "u_lane[0].u_ingress[3]._086_", "u_lane[0].u_ingress[3]._087_",
+  "u_lane[0].u_ingress[3]._088_", "u_lane[0].u_ingress[3]._089_", "u_lane[0].u_ingress[3]._090_",
+  "u_lane[0].u_ingress[3]._091_", "u_lane[0].u_ingress[3]._092_", "u_lane[0].u_ingress[3]._093_",
+  "u_lane[1].u_ingress[0]._087_", "u_lane[1].u_ingress[0]._088_", "u_lane[1].u_ingress[0]._089_",
+  "u_lane[1].u_ingress[0]._090_", "u_lane[1].u_ingress[0]._091_", "u_lane[1].u_ingress[0]._092_",
+  "u_lane[1].u_ingress[0]._093_", "u_lane[1].u_ingress[0]._094_", "u_lane[1].u_ingress[0]._095_",
+  "u_lane[1].u_ingress[1]._091_", "u_lane[1].u_ingress[1]._092_", "u_lane[1].u_ingress[1]._093_",
+  "u_lane[1].u_ingress[1]._094_", "u_lane[1].u_ingress[1]._095_", "u_lane[1].u_ingress[1]._096_",
+  "u_lane[1].u_ingress[1]._097_", "u_lane[1].u_ingress[1]._098_", "u_lane[1].u_ingress[2]._085_",
+  "u_lane[1].u_ingress[2]._086_", "u_lane[1].u_ingress[2]._087_", "u_lane[1].u_ingress[2]._088_",
+  "u_lane[1].u_ingress[2]._089_", "u_lane[1].u_ingress[2]._090_", "u_lane[1].u_ingress[2]._091_",
+  "u_lane[1].u_ingress[2]._092_", "u_lane[1].u_ingress[3]._087_", "u_lane[1].u_ingress[3]._088_",
+  "u_lane[1].u_ingress[3]._089_", "u_lane[1].u_ingress[3]._090_", "u_lane[1].u_ingress[3]._091_",
+  "u_lane[1].u_ingress[3]._092_", "u_lane[1].u_ingress[3]._093_", "u_lane[1].u_ingress[3]._094_",
+  "u_lane[1].u_ingress[3]._095_", "u_lane[2].u_ingress[0]._087_", "u_lane[2].u_ingress[0]._088_",
+  "u_lane[2].u_ingress[0]._089_", "u_lane[2].u_ingress[0]._090_", "u_lane[2].u_ingress[0]._091_",
+  "u_lane[2].u_ingress[0]._092_", "u_lane[2].u_ingress[0]._093_", "u_lane[2].u_ingress[0]._094_",
+  "u_lane[2].u_ingress[1]._091_", "u_lane[2].u_ingress[1]._092_", "u_lane[2].u_ingress[1]._093_",
+  "u_lane[2].u_ingress[1]._094_", "u_lane[2].u_ingress[1]._095_", "u_lane[2].u_ingress[1]._096_",
+  "u_lane[2].u_ingress[1]._097_", "u_lane[2].u_ingress[1]._098_", "u_lane[2].u_ingress[1]._099_",
+  "u_lane[2].u_ingress[2]._085_", "u_lane[2].u_ingress[2]._086_", "u_lane[2].u_ingress[2]._087_",
+  "u_lane[2].u_ingress[2]._088_", "u_lane[2].u_ingress[2]._089_", "u_lane[2].u_ingress[2]._090_",
+  "u_lane[2].u_ingress[2]._091_", "u_lane[2].u_ingress[2]._092_", "u_lane[2].u_ingress[2]._093_",
+  "u_lane[2].u_ingress[3]._086_", "u_lane[2].u_ingress[3]._087_", "u_lane[2].u_ingress[3]._088_",
+  "u_lane[2].u_ingress[3]._089_", "u_lane[2].u_ingress[3]._090_", "u_lane[2].u_ingress[3]._091_",
+  "u_lane[2].u_ingress[3]._092_", "u_lane[2].u_ingress[3]._093_", "u_lane[2].u_ingress[3]._094_",
+  "u_lane[2].u_ingress[3]._095_", "u_lane[3].u_ingress[0]._090_", "u_lane[3].u_ingress[0]._091_",
+  "u_lane[3].u_ingress[0]._092_", "u_lane[3].u_ingress[0]._093_", "u_lane[3].u_ingress[0]._094_",
+  "u_lane[3].u_ingress[0]._095_", "u_lane[3].u_ingress[0]._096_", "u_lane[3].u_ingress[0]._097_",
+  "u_lane[3].u_ingress[0]._098_", "u_lane[3].u_ingress[0]._099_", "u_lane[3].u_ingress[1]._091_",
+  "u_lane[3].u_ingress[1]._092_", "u_lane[3].u_ingress[1]._093_", "u_lane[3].u_ingress[1]._094_",
+  "u_lane[3].u_ingress[1]._095_", "u_lane[3].u_ingress[1]._096_", "u_lane[3].u_ingress[1]._097_",
+  "u_lane[3].u_ingress[1]._098_", "u_lane[3].u_ingress[1]._099_", "u_lane[3].u_ingress[2]._082_",
+  "u_lane[3].u_ingress[2]._083_", "u_lane[3].u_ingress[2]._084_", "u_lane[3].u_ingress[2]._085_",
+  "u_lane[3].u_ingress[2]._086_", "u_lane[3].u_ingress[2]._087_", "u_lane[3].u_ingress[2]._088_",
+  "u_lane[3].u_ingress[2]._089_", "u_lane[3].u_ingress[2]._090_", "u_lane[3].u_ingress[2]._091_",
+  "u_lane[3].u_ingress[3]._056_", "u_lane[3].u_ingress[3]._057_", "u_lane[3].u_ingress[3]._058_",
+  "u_lane[3].u_ingress[3]._059_", "u_lane[3].u_ingress[3]._060_", "u_lane[3].u_ingress[3]._061_",
+  "u_lane[3].u_ingress[3]._062_", "u_lane[3].u_ingress[3]._063_", "u_lane[3].u_ingress[3]._095_",
+  "u_parent_rx._0646_", "u_parent_rx._0648_", "u_parent_rx._0649_", "u_parent_rx._0650_",
+  "u_parent_rx._0651_", "u_parent_rx._0652_", "u_parent_rx._0653_", "u_parent_rx._0654_",
+  "u_parent_rx._0655_", "u_parent_rx._0656_", "u_parent_rx._0657_", "u_parent_rx._0658_",
+  "u_parent_rx._0659_", "u_parent_rx._0660_", "u_parent_rx._0661_", "u_parent_rx._0662_",
+  "u_parent_rx._0663_", "u_parent_rx._0664_", "u_parent_rx._0665_", "u_parent_rx._0666_",
+  "hold10611", "hold8741", "hold8819", "hold8831"
+]
+reason = "release 1.1 is an ECO on the routed database of 1.0: new gates in free sites, the old parity inputs of the counter flops swept, and no released cell moved"
