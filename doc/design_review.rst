@@ -6,7 +6,11 @@ only the customer's requirements and the plan. They worked concrete cases throug
 (ordinary traffic, limits, errors and mode changes, and the budgets) and reported only faults they
 could show with a failing case. Findings R1 to R9 come from that review. A second review of the
 fixed plan found C1 and C2. Reading the routed design and its records against the plan found C3
-to C7. The specification describes the design with all fixes in place.
+to C7. The specification describes the design with all fixes in place. The change of release
+1.1 (events with bad payload parity dropped at ingress) was reviewed in the same way, by a
+reviewer given only the specification, the interface document and the text of the change.
+Findings E1 to E9 come from that review and are fixed in the 1.1 document (Release 1.1: events
+with bad parity dropped at ingress), which also covers the findings on wording.
 
 The last column names the testbench run (``test=NAME``) or the layout check that covers each
 finding.
@@ -163,3 +167,68 @@ finding.
      - Core and die are fixed numbers in the floorplan script, with their derivation in the
        specification.
      - floorplan check in CI (``frozen_outline``), sign-off goal ``die_area_um2``
+   * - E1
+     - A parent word with both slots bad, taken when the receive buffer holds 63 words, held
+       ``parent_in_ready`` low for the cycle after it, though the text said dropped words never
+       hold the link off. Ready counts the word in the input register before its parity is
+       known.
+     - moderate
+     - The exact ready rule is stated, counting the word in the input register whatever its
+       parity. The one cycle is listed as a limit of 1.1; checking the parity ahead of the input
+       register would put a parity tree on the path to the ready register.
+     - ``test=parity_drop`` (ready checked edge by edge against the rule at 63 words, 82 bad and
+       89 good words at the threshold)
+   * - E2
+     - "Good events are routed exactly as in 1.0" gave a checker no reference: with a bad event
+       taken ahead of a good one, grants, egress order and dispatch phase all differ from a 1.0
+       run on the same input.
+     - moderate
+     - 1.1 is specified as 1.0 on the input with bad transfers removed (a cycle without valid,
+       a bad slot removed and slot 1 moved down), apart from the four input counters and the
+       parent ready cycle of E1.
+     - reference model of 1.1, ``test=random`` (seeds 1 and 2), ``test=parity_drop``
+   * - E3
+     - The text said both that ready never looks at the data and that a bad event leaves ready as
+       it was. A queue holding three good events that takes a bad one shows the difference.
+     - moderate
+     - Ready is registered and does not depend on the data offered in the same cycle, and its next
+       value does depend on the parity of the event taken.
+     - ``test=parity_drop`` (child 3 takes 25 bad events at three good ones, ready stays high)
+   * - E4
+     - The new path from the child data pins through the parity tree to the queue's write
+       logic and clock gate enables had no budget, in an ECO on a routed layout.
+     - moderate
+     - The path is timed at every corner by sign-off. The tree takes the data behind the first
+       buffer of each pin, the last level is folded into the valid gate, and the released cells
+       of the paths that missed were swapped to the faster threshold voltage in place.
+     - sign-off of 1.1 (slack), run record "Release 1.1 layout ECO"
+   * - E5
+     - The first item of section Routing still said an event with header bit 26 set goes to the
+       parent with no check made, against the new rule.
+     - minor
+     - The item now applies to events with good payload parity.
+     - ``test=parity_drop`` (bad event with bit 26 set makes no up copy)
+   * - E6
+     - Sentences of 1.0 became false: a copy is dropped in exactly three cases, words stay whole,
+       nothing is lost, no transferred word is lost, four transfers fill a child queue.
+     - minor
+     - Each is listed with its 1.1 wording.
+     - ``test=parity_drop``, ``test=errors``
+   * - E7
+     - A bad drop was said to be counted in ``CHILD_PARITY`` or ``PARENT_PARITY`` "and nowhere
+       else", although ``CHILD_IN`` and ``PARENT_IN`` count it too.
+     - minor
+     - Reworded.
+     - ``test=parity_drop`` (all counters read after each phase)
+   * - E8
+     - The data of slot 1 in a single-event parent word was not said to be ignored; bad
+       parity there could have been read as a bad event.
+     - minor
+     - Only valid slots are checked and counted.
+     - ``test=parity_drop`` (single event with odd-parity data in slot 1)
+   * - E9
+     - Bits 11:0 of a child's data now decide whether the event is stored, so unknown data with
+       valid high would corrupt the queue state in simulation.
+     - minor
+     - A source drives known bits 11:0 while valid is high.
+     - assertion in the testbench of 1.1

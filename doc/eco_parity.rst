@@ -173,3 +173,146 @@ it was moved down from slot 1, and every later word is dispatched in a later cyc
 A good event passes exactly the stages and edges of 1.0, so the latencies stay 5, 9 and 9 cycles.
 The drop adds no stage, and a dropped event uses no grant cycle, lookup or buffer read, so the
 throughput of good events is that of 1.0.
+
+
+Netlist change
+--------------
+
+The change is made on the netlist of the routed database, gate by gate, by the ECO stage
+(``flow/eco_parity.tcl``, ``make parity_layout``). It finds every net and cell by query from the
+RTL's register names (``u_lane[L].u_ingress[k].accepted``, ``parity_error``,
+``u_parent_rx.input_valid``, ``input_data``, the receive counters and the buffer macro's
+``wdata_in`` pins) and from the port names, and it fails if any of them is missing. New cells are
+named ``eco_...``. Each child gets the same 18 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - New cells of child ``c`` (``eco_child<c>_...``)
+     - Count
+     - Job
+   * - ``parity_level0_*``, ``parity_level1_*`` (XOR2)
+     - 9
+     - first two levels of the parity of bits 11:0, taken behind the first buffer of each data pin
+   * - ``parity_late`` (XOR2), ``parity_late_inverted`` and ``parity_third_inverted`` (XNOR2)
+     - 3
+     - both polarities of the last two partial parities
+   * - ``parity_odd`` (XOR2)
+     - 1
+     - odd payload parity, for the counters
+   * - ``valid_early``, ``valid_early_inverted`` (AND2), ``valid_good`` (AO22)
+     - 3
+     - valid and even parity, built so that only the latest partial parity passes one gate; it
+       drives every former load of the valid input, so the queue's write, pointers, occupancy
+       and ready see only good events
+   * - ``taken_bad`` (AND4)
+     - 1
+     - raw valid, odd parity, ``child_in_ready`` and the inverted main reset: the new input of
+       ``parity_error``
+   * - ``taken`` (OR2)
+     - 1
+     - the former input of ``accepted`` (now good events only) or a bad event: the new input of
+       ``accepted``, which counts every event taken
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - New cells of the parent port (``eco_parent_...``)
+     - Count
+     - Job
+   * - ``parity0_*``, ``parity1_*`` (XOR2, XNOR2)
+     - 24
+     - parity of each slot from the input register's flops, both polarities
+   * - ``second_dropped`` (OR2), ``write_absent`` (AO21)
+     - 2
+     - the receive buffer write, low when no good event is left; it drives every former load of
+       ``input_valid[0]``
+   * - ``keep_absent`` (OR3)
+     - 1
+     - the slot-1 valid bit written, high only when both slots are good; it drives every former
+       load of ``input_valid[1]``
+   * - ``first_taken``, ``second_taken`` (INV), ``first_bad``, ``second_bad`` (NOR2),
+       ``one_bad`` (XOR2), ``count0`` to ``count3`` (AND2, AND3)
+     - 9
+     - new inputs of ``parent_in_count[1:0]`` and ``parent_parity_count[1:0]`` from the raw
+       valid flags
+   * - ``move_odd0``, ``move_odd1``, ``move_even0``, ``move_even1`` (BUF)
+     - 4
+     - slot 0's parity, buffered for each half of the data bus
+   * - ``word0`` to ``word31`` (AO22)
+     - 32
+     - write data bits 31:0 of the receive buffer: slot 1's event when slot 0 is bad
+
+That is 288 gates for the children and 72 for the parent, 360 in all. The gates that fed the
+counter flops before (each queue's own parity tree and the parent counters' inputs, with four
+hold buffers on them) have no load left and are removed, 168 cells. Scan inputs are never moved,
+so the chains are those of 1.0.
+
+
+Layout ECO
+----------
+
+The stage reads release 1.0's final database and works on it in one session.
+
+1. The filler cells are taken out and the global router starts an incremental session.
+2. The netlist change above is made.
+3. Each new cell is put at the mean position of the pins on its nets, and legalized with every
+   released cell locked, so that only new cells move.
+4. The touched nets are routed incrementally, then in detail.
+5. The layout is extracted and timed. The parity now sits in front of each queue's write logic,
+   and 13 paths into that logic missed setup at the slow corner by up to 30 ps. Their released
+   cells were swapped to the faster threshold voltage of the same footprint (23 cells), which
+   moves nothing and needs no new wire.
+6. The new paths from the data pins to the counter flops are short, and on such port paths
+   sign-off reads hold up to 20 ps worse than the flow's extraction. A delay cell goes in front of
+   each new counter input with less than 25 ps of hold, sized by what is missing (13 cells), and
+   these are placed and routed like the gates.
+7. The fillers are put back, the layout is extracted again, a last swap of threshold voltage
+   mends the one path that the delay cells slowed, and the database is written. The flow's final
+   report and GDS merge follow as for 1.0 (``make parity_gds``).
+
+A first version tapped the data pins directly. It met timing, but sign-off's electrical check
+failed because a port then drove logic without a buffer in between, and its parasitics check
+failed because new instances and nets shared names. The record of the ECO runs gives the steps.
+
+
+Frozen items
+------------
+
+The configuration of 1.1 (``signoff/msr_parity.toml``) starts from the routed DEF of release 1.0
+and keeps the placement (no released cell moved or removed), the clock tree, the pins and their
+order, the ports and the outline. The 168 removed gates are listed as exceptions by name, with
+the reason. Sizes may change, and only threshold-voltage swaps of the same footprint are made.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 400
+     - 18 gates for each child and 72 for the parent are 360, plus at most one delay cell in front
+       of each of the 32 new counter inputs of the children, 392
+   * - ``cells_removed``
+     - 168
+     - exactly the gates that lose their loads; any other removal also fails the frozen placement
+   * - ``cells_moved``
+     - 0
+     - no released cell moves
+   * - ``cells_resized``
+     - 64
+     - threshold swaps on the write logic of the 16 ingress queues, at most four cells each
+   * - ``nets_rerouted``
+     - 1,640
+     - the stage makes or reconnects 820 nets, and the detailed router may move at most as many
+       neighbours aside
+
+Every limit of the specification applies to 1.1 as to 1.0, through the same locked limits.

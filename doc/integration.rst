@@ -152,7 +152,7 @@ File                              Contents
 ``msr_ss.lib``, ``_tt``, ``_ff``  timing model at SS (0.63 V, 100 C), TT and FF, one session each
 ``msr_ss.spef``, ``_tt``, ``_ff`` parasitics; the kit has one set of extraction rules, so the three
                                   are the same wires
-``msr_func.sdc``, ``msr_shift.sdc`` constraints of each mode, with the budgets' reference registers
+``msr_func.sdc``, ``_shift``      constraints of each mode, with the budgets' reference registers
                                   of this layout written in
 ================================= =================================================================
 
@@ -170,3 +170,45 @@ Limits of the views and estimates
   paths to the ports.
 * The abstract obstructs every layer over the whole die, so the chip routes no wires across the
   block.
+
+
+From release 1.0 to 1.1
+-----------------------
+
+Release 1.1 changes the function only. The outline, the pins and their order, the abstract, the
+power grid, the clock tree and the scan chains are those of 1.0, and the views of 1.1
+(``make parity_views``) are checked against 1.0's pin by pin (``make parity_views_unchanged``).
+The Liberty views of 1.1 differ from 1.0's only at the child data inputs, whose setup now includes
+the payload parity, and by the small changes of extraction around the new cells.
+
+An event whose payload parity is bad (the exclusive OR of bits 11:0 is 1) is now taken, counted and
+dropped at its port. It is never looked up, makes no copy, and is not counted anywhere but in the
+input counters. A child event with header bit 26 set is dropped in the same way, so it no longer
+reaches the parent. Software that relied on bad events being forwarded sees them disappear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Counter
+     - 1.0
+     - 1.1
+   * - ``CHILD_IN[i]``, ``PARENT_IN``
+     - every event taken
+     - every event taken, bad ones included
+   * - ``CHILD_PARITY[i]``, ``PARENT_PARITY``
+     - bad events taken, which are then routed
+     - bad events taken, which are then dropped
+   * - ``CHECK_FAIL[L]``
+     - lookups whose entry fails its check, bad events included
+     - the same, and a bad event is never looked up
+   * - ``CHILD_DROP[i]``, ``UP_DROP``, ``PARENT_OUT``
+     - copies of every event
+     - copies of good events only
+
+The good events of a port are therefore ``CHILD_IN[i] - CHILD_PARITY[i]`` or
+``PARENT_IN - PARENT_PARITY``. A child may send bad events at its full rate and its ready never
+falls for them. The parent link's ready counts a word in the input register as one place before
+its parity is known, so when the receive buffer holds 63 words, a bad word can hold
+``parent_in_ready`` low for one cycle. The details are in the 1.1 document (Release 1.1: events
+with bad parity dropped at ingress).
