@@ -41,6 +41,13 @@ $(PARITY_DESIGN): $(PARITY_DIR)/source.sha256
 parity_bench: $(PARITY_DESIGN) parity_drop
 	$(BENCH) --design $(PARITY_DESIGN) build/parity/bench
 
+# The testbench of release 1.0 on the netlist of 1.1
+# Not a check: it shows which runs of 1.0 see the change at the ports, and is expected to fail.
+.PHONY: parity_release_bench
+
+parity_release_bench: $(CELL_MODELS)
+	-$(BENCH) --netlist $(PARITY_RESULTS)/6_final.v build/parity/bench_release
+
 parity_drop: $(PARITY_DESIGN)
 	$(BENCH) --design $(PARITY_SOURCE)/parity_drop.json build/parity/bench_drop
 
