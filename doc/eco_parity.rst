@@ -316,3 +316,32 @@ Targets
        neighbours aside
 
 Every limit of the specification applies to 1.1 as to 1.0, through the same locked limits.
+
+
+What was run
+------------
+
+``make signoff`` from a clean checkout of commit e263b70 rebuilt release 1.0, made this ECO on
+its routed database and judged both (run record "Release run of 1.0 and 1.1"). For 1.1 the
+sign-off gave SIGNOFF PASS with 29 checks passed, among them frozen (7 of 7, the 168 swept gates
+excepted by name) and the goals above (373 cells added, 168 removed, 0 moved, 23 resized, 1,446
+nets rerouted). Setup is +14.8 ps at SS and hold +12.5 ps at FF in both modes, against +37.1 and
++12.4 ps for 1.0. ``signoff run --release`` on that build passed too. The project's own checks of
+1.1 all passed: scan shift on the ECO netlist, clock insertion and skew, bus layers, SLVT,
+four-state, clock gates, the hold report, the equivalence of the ECO netlist with the patched
+RTL, the patched bench with its directed run, the views and their checks, and the comparison of
+the pins and abstract with 1.0's. The released netlist was also proved equal to the released
+RTL again.
+
+The directed run ``test=parity_drop`` is an extra bench of the sign-off configuration, because
+a design has twelve runs at most. It counts for coverage and mutants, but not for the bench check
+and not at a release, so the project runs it itself in CI and in ``make signoff``
+(``make parity_drop``). The four-state bench of 1.1 does not judge ``scan_out``, which on the
+routed netlist is the last flop of a chain, without reset or function outside shift. The
+testbench of 1.0, run once on the netlist of 1.1, fails the five runs that send events with bad
+parity (run record "Testbench of 1.0 on the netlist of 1.1").
+
+The order of the work differs from the rule that the specification and the reference model come
+before the RTL. The RTL patch was written together with this document, and the model and
+testbench patch after both, from this document, and it was extended once the review's findings
+had been entered.

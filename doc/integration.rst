@@ -178,13 +178,12 @@ From release 1.0 to 1.1
 Release 1.1 changes the function only. The outline, the pins and their order, the abstract, the
 power grid, the clock tree and the scan chains are those of 1.0, and the views of 1.1
 (``make parity_views``) are checked against 1.0's pin by pin (``make parity_views_unchanged``).
-The Liberty views of 1.1 differ from 1.0's only at the child data inputs, whose setup now includes
-the payload parity, and by the small changes of extraction around the new cells.
 
 An event whose payload parity is bad (the exclusive OR of bits 11:0 is 1) is now taken, counted and
 dropped at its port. It is never looked up, makes no copy, and is not counted anywhere but in the
 input counters. A child event with header bit 26 set is dropped in the same way, so it no longer
-reaches the parent. Software that relied on bad events being forwarded sees them disappear.
+reaches the parent when its parity is bad. Software that relied on bad events being forwarded sees
+them disappear.
 
 .. list-table::
    :header-rows: 1

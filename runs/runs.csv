@@ -32,3 +32,13 @@ mutants-seed2,2026-12-21,3b37c9a,bench and mutants,,,,,,,,"second draw 28 of 30 
 views-route-final,2026-12-21,bbe4d48,views,,,,,,,,"abstract equal to the DEF (1359 pins); Liberty within 0.64 ps of the router's timing at 13 ports, SS, TT and FF; byte-identical in four builds"
 release,2026-12-21,e1baab5,sign-off,37.1,0.0,12.4,0,0,9867.1,59349,"make signoff from a clean checkout: SIGNOFF PASS, 28 passed, and every own check passed; final DEF identical to route-tree; 43 minutes at eight threads"
 release-bars,2026-12-21,e1baab5,sign-off,37.1,0.0,12.4,0,0,9867.1,59349,"signoff run --release on the release build: SIGNOFF PASS, 29 passed, record 21 of 21"
+eco-parity-1,2026-12-21,b6ae026,eco (1.1),-320.1,,-3.0,,0,,,"flow view; full-adder parity trees behind the hold and input buffers; data reach the tree 180 ps late (working tree after b6ae026)"
+eco-parity-2,2026-12-21,b6ae026,eco (1.1),-67.9,,6.2,,0,,,"flow view; SLVT gate trees straight from the child data pins; parent ready register misses through its adder trees (working tree)"
+eco-parity-3,2026-12-21,b6ae026,eco (1.1),12.4,0.0,6.3,,0,,,"flow view; parent trees as gates, hold repair at 3 ps (11 buffers); sign-off failed electrical (ports drive logic), parasitics (shared names) and hold -14.1 ps at FF (working tree)"
+eco-parity-4,2026-12-21,b6ae026,eco (1.1),-45.1,-378.8,10.8,,0,,,"flow view; taps behind the first buffer, last level folded into the valid gate; general hold repair at 10 ps padded 202 endpoints with 210 buffers: rejected (working tree)"
+eco-parity-5,2026-12-21,c02e782,eco (1.1),7.7,0.0,12.3,,0,,59554,"flow view; threshold swaps on 22+1 released cells, 13 sized delay cells at the new counter inputs; 373 cells added, 168 removed, 0 moved"
+signoff-parity-a,2026-12-21,c02e782,sign-off (1.1),14.8,0.0,12.5,0,0,9892.3,59554,"every layout check passes (slack 42 of 42, electrical, parasitics, drc, lvs, routing, equiv, rtl); frozen fails on the 168 swept gates (listed after); bench did not build in the sign-off simulator (increment inside a condition)"
+signoff-parity-b,2026-12-21,d9a3c2e,sign-off (1.1),,,,,,,,"--only function, frozen, goals: bench 16 of 16, coverage 99.8/99.4%, gatesim 24 of 24, mutants 100% and 100%, power 127.9 mW, ir, frozen with the exceptions, goals of the ECO pass"
+release-1-1,2026-12-21,e263b70,sign-off (1.0 and 1.1),14.8,0.0,12.5,0,0,9892.3,59554,"make signoff from a clean checkout: SIGNOFF PASS msr (28 passed) and msr_parity (29 passed), every own check of both passed; 1.0 record unchanged; 65 minutes at eight threads; figures of 1.1"
+release-1-1-bars,2026-12-21,e263b70,sign-off (1.1),14.8,0.0,12.5,0,0,9892.3,59554,"signoff run signoff/msr_parity.toml --release on the release build: SIGNOFF PASS, 30 passed, record 21 of 21"
+ci-e263b70,2026-12-21,e263b70,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 16m44s, beside the release run"

@@ -18,3 +18,22 @@ msr,setup_slack_ns,0.037068
 msr,synth_cells,49617
 msr,timed_endpoints,55864
 msr,wire_length_um,546020
+msr_parity,bench_child_events_per_cycle,1
+msr_parity,bench_child_to_child_cycles,5
+msr_parity,bench_child_to_parent_cycles,9
+msr_parity,bench_lookups_lost_per_write,4
+msr_parity,bench_lookups_per_cycle,4
+msr_parity,bench_parent_to_child_cycles,9
+msr_parity,cell_area_um2,9892.31
+msr_parity,core_area_um2,31969.3
+msr_parity,die_area_um2,33772.5
+msr_parity,excepted_endpoints,32767
+msr_parity,exceptions,19
+msr_parity,hold_slack_ns,0.01253
+msr_parity,max_delays_ns,16
+msr_parity,period_ns,1
+msr_parity,power_mw,127.902
+msr_parity,setup_slack_ns,0.014842
+msr_parity,synth_cells,49545
+msr_parity,timed_endpoints,55864
+msr_parity,wire_length_um,550596
