@@ -13,7 +13,10 @@ each. It ended::
 
 The record of 1.0 came out equal to the committed one, line for line, so the layout of 1.0 is
 the released one. ``signoff run signoff/msr_parity.toml --release`` on that build then gave
-``SIGNOFF PASS msr_parity: 30 passed`` with ``record 21 of 21``.
+``SIGNOFF PASS msr_parity: 30 passed`` with ``record 21 of 21``, and ``signoff run
+signoff/msr.toml --release`` gave ``SIGNOFF PASS msr: 29 passed``, also with ``record 21 of 21``.
+CI (``.ci/run``) passed on a clean clone of e263b70 in 16 minutes 44 seconds, beside the release
+run, and on one of 8c4839e in 15 minutes 54 seconds.
 
 .. list-table::
    :header-rows: 1
