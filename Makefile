@@ -95,9 +95,7 @@ ci:
 	$(MAKE) detail_place
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) parity_source
 	$(MAKE) parity_drop
-	$(PARITY_SIGNOFF) --only $(CI_PARITY_SIGNOFF_CHECKS) --out build/signoff_parity_ci
 
 # Control outputs known after reset
 # The testbench starts from X in four states, on the RTL and on the netlist with the kit's cell
@@ -168,53 +166,35 @@ scan_sim_negative:
 
 FORCE:
 
-# Release 1.1
-include eco/parity.mk
-include flow/parity.mk
-include flow/parity_views.mk
+# Directed run of the parity drop
+# Sign-off takes it only as an extra bench, for coverage and mutants, since a design has twelve
+# runs at most, so the project runs it here.
+.PHONY: parity_drop
+
+PARITY_DROP_DESIGN := $(BUILD)/bench_drop.json
+
+$(PARITY_DROP_DESIGN): design.json
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); d["bench"]["plusargs"]=["+test=parity_drop"]; \
+	  json.dump(d,open(sys.argv[2],"w"),indent=2)' $< $@
+
+parity_drop: $(PARITY_DROP_DESIGN)
+	$(BENCH) --design $< build/bench_drop
 
 # Clock gating of the counters, on the RTL and the netlists
 include tests/clock_gates.mk
 
-# Whole sign-off of both releases, and the project's own checks beside each
-# Release 1.0 is rebuilt and judged first, then the ECO of release 1.1 on its routed database.
+# Whole sign-off, and the project's own checks beside it
 # Every check runs, and the target fails at the end if any of them failed.
-.PHONY: signoff
+.PHONY: signoff own_checks
 
 SIGNOFF_DIR := $(BUILD)/signoff
-PARITY_SIGNOFF_DIR := $(BUILD)/signoff_parity
 OWN_CHECKS := scan_sim check_clock_tree check_bus_layers slvt xcheck clock_gates check_views hold_report \
-  equivalence
+  equivalence parity_drop
 OWN_CHECK_VARS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
   SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def" \
   HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ROUTE_DIR)/msr_final.spef HOLD_SDC=constraints/msr_func.sdc \
   HOLD_LOGS="$(PLACE_DIR)/logs/asap7/msr/base/4_1_cts.log $(PLACE_DIR)/logs/asap7/msr/base/5_1_grt.log $(PLACE_DIR)/logs/asap7/msr/eco/6_0_eco.log" \
   EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final
-PARITY_OWN_CHECKS := scan_sim parity_check_clock_tree check_bus_layers slvt xcheck clock_gates hold_report \
-  parity_equivalence parity_bench parity_check_views parity_views_unchanged
-PARITY_OWN_CHECK_VARS = SCAN_NETLIST=$(PARITY_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/parity/scan \
-  BUS_DEF=$(PARITY_ROUTE_DIR)/msr_final.def BUS_LAYERS_DIR=$(BUILD)/parity/bus_layers \
-  SLVT_INPUTS="$(PARITY_SYNTHESIZED_NETLIST) $(PARITY_ROUTE_DIR)/msr_final.def" \
-  XCHECK_RTL="$(PARITY_RTL)" XCHECK_NETLIST=$(PARITY_RESULTS)/6_final.v XCHECK_DIR=$(BUILD)/parity/xcheck \
-  XCHECK_BENCH=$(PARITY_SOURCE)/tests/msr_xcheck_tb.sv \
-  CLOCK_GATE_RTL="$(PARITY_RTL)" CLOCK_GATE_NETLISTS="$(PARITY_SYNTHESIZED_NETLIST) $(PARITY_RESULTS)/6_final.v" \
-  CLOCK_GATE_DIR=$(BUILD)/parity/clock_gates \
-  HOLD_DB=$(PARITY_RESULTS)/6_final.odb HOLD_SPEF=$(PARITY_ROUTE_DIR)/msr_final.spef HOLD_SDC=constraints/msr_func.sdc \
-  HOLD_LOGS="$(PLACE_DIR)/logs/asap7/msr/base/4_1_cts.log $(PLACE_DIR)/logs/asap7/msr/base/5_1_grt.log $(PLACE_DIR)/logs/asap7/msr/eco/6_0_eco.log" \
-  HOLD_DIR=$(BUILD)/parity/hold
-
-# One release: configuration, out folder, own checks, their variables, list of failures
-define release_signoff
-	signoff run $(1) -j $(THREADS) --record --out $(2) 2>&1 | tee $(2).log
-	@tail -1 $(2).log | grep -q '^SIGNOFF PASS' || echo "sign-off of $(1): $$(tail -1 $(2).log)" >> $(5)
-	@for check in $(3); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check $(4) || echo "$(1): $$check" >> $(5); \
-	done
-endef
-
-# The own checks of one release alone, while working
-.PHONY: own_checks parity_own_checks
 
 own_checks:
 	@rm -f $(BUILD)/own_checks.failed
@@ -222,15 +202,11 @@ own_checks:
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo $$check >> $(BUILD)/own_checks.failed; done
 	@test ! -s $(BUILD)/own_checks.failed || { echo "failed: $$(cat $(BUILD)/own_checks.failed)"; exit 1; }
 
-parity_own_checks:
-	@rm -f $(BUILD)/parity_own_checks.failed
-	@for check in $(PARITY_OWN_CHECKS); do echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check $(PARITY_OWN_CHECK_VARS) || echo $$check >> $(BUILD)/parity_own_checks.failed; done
-	@test ! -s $(BUILD)/parity_own_checks.failed || { echo "failed: $$(cat $(BUILD)/parity_own_checks.failed)"; exit 1; }
-
-signoff: gds parity_gds parity_synth
+signoff: gds
 	rm -f $(SIGNOFF_DIR).failed
-	$(call release_signoff,signoff/msr.toml,$(SIGNOFF_DIR),$(OWN_CHECKS),$(OWN_CHECK_VARS),$(SIGNOFF_DIR).failed)
-	$(call release_signoff,signoff/msr_parity.toml,$(PARITY_SIGNOFF_DIR),$(PARITY_OWN_CHECKS),$(PARITY_OWN_CHECK_VARS),$(SIGNOFF_DIR).failed)
+	signoff run signoff/msr.toml -j $(THREADS) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+	@tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || echo "sign-off: $$(tail -1 $(SIGNOFF_DIR).log)" >> $(SIGNOFF_DIR).failed
+	@for check in $(OWN_CHECKS); do echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo "$$check" >> $(SIGNOFF_DIR).failed; done
 	@test ! -s $(SIGNOFF_DIR).failed || { echo "failed:"; cat $(SIGNOFF_DIR).failed; exit 1; }
-	@echo "SIGNOFF PASS for releases 1.0 and 1.1, and every own check passed"
+	@echo "SIGNOFF PASS, and every own check passed"

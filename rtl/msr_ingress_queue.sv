@@ -23,6 +23,8 @@ module msr_ingress_queue (
 
   logic        ready;
   logic        accept;
+  logic        payload_odd;
+  logic        store;
   logic [3:0]  filled;
   logic [3:0]  filled_next;
   logic [3:0]  write_pointer;
@@ -33,6 +35,10 @@ module msr_ingress_queue (
   assign child_in_ready = ready & port_enable;
   assign accept = child_in_valid & ready & port_enable;
 
+  // Events with bad payload parity are taken and counted, but never stored
+  assign payload_odd = ^child_in_data[11:0];
+  assign store = accept & !payload_odd;
+
   // Entry registers
   for (genvar j = 0; j < 4; j++) begin : g_entry
     logic        entry_clock;
@@ -40,7 +46,7 @@ module msr_ingress_queue (
 
     msr_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((accept & write_pointer[j]) | reset),
+      .enable      ((store & write_pointer[j]) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -64,10 +70,10 @@ module msr_ingress_queue (
   // filled is a thermometer code, so the request is its bit 0 and ready is registered from the
   // next value of bit 3 without a count decode.
   always_comb begin
-    if (accept & !grant) begin
+    if (store & !grant) begin
       filled_next = {filled[2:0], 1'b1};
     end
-    else if (grant & !accept) begin
+    else if (grant & !store) begin
       filled_next = {1'b0, filled[3:1]};
     end
     else begin
@@ -89,14 +95,14 @@ module msr_ingress_queue (
     else begin
       filled <= filled_next;
       ready <= !filled_next[3];
-      if (accept) begin
+      if (store) begin
         write_pointer <= {write_pointer[2:0], write_pointer[3]};
       end
       if (grant) begin
         read_pointer <= {read_pointer[2:0], read_pointer[3]};
       end
       accepted <= accept;
-      parity_error <= accept & ^child_in_data[11:0];
+      parity_error <= accept & payload_odd;
     end
   end
 

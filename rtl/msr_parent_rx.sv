@@ -38,13 +38,19 @@ module msr_parent_rx (
 );
 
   logic transfer;
+  logic port_good;
   logic ready_q;
   logic [1:0] input_valid;
   logic [63:0] input_data;
   logic input_clk;
   logic input_enable;
+  logic first_odd;
+  logic second_odd;
   logic first_bad;
   logic second_bad;
+  logic keep_first;
+  logic keep_second;
+  logic [63:0] write_word;
 
   logic [5:0] write_pointer;
   logic [5:0] read_pointer;
@@ -69,6 +75,7 @@ module msr_parent_rx (
   assign transfer = parent_in_valid[0] & ready_q & port_enable;
   assign parent_in_ready = ready_q & port_enable;
   assign input_enable = transfer | reset;
+  assign port_good = !(^parent_in_data[11:0]) | (parent_in_valid[1] & !(^parent_in_data[43:32]));
 
   msr_clock_gate u_input_gate (
     .clk         (clk),
@@ -91,8 +98,10 @@ module msr_parent_rx (
     end
   end
 
-  assign first_bad = input_valid[0] & (^input_data[11:0]);
-  assign second_bad = input_valid[1] & (^input_data[43:32]);
+  assign first_odd = ^input_data[11:0];
+  assign second_odd = ^input_data[43:32];
+  assign first_bad = input_valid[0] & first_odd;
+  assign second_bad = input_valid[1] & second_odd;
 
   // Receive counts, registered to keep the parity tree off the counter adders
   always_ff @(posedge clk) begin
@@ -108,7 +117,13 @@ module msr_parent_rx (
 
   // Scheduler
   assign write_select = table_request & !table_accept;
-  assign fifo_write = input_valid[0];
+
+  // Bad events are dropped before the FIFO. A word keeps its good events, and a good slot 1
+  // behind a bad slot 0 moves down to slot 0, so slot 0 is still the older event.
+  assign keep_first = !first_odd;
+  assign keep_second = input_valid[1] & !second_odd;
+  assign fifo_write = input_valid[0] & (keep_first | keep_second);
+  assign write_word = {input_data[63:32], first_odd ? input_data[63:32] : input_data[31:0]};
   assign fifo_read = (fifo_count != 7'd0) & !write_select;
 
   // FIFO pointers and count
@@ -126,8 +141,9 @@ module msr_parent_rx (
       read_pointer <= read_pointer + {5'd0, fifo_read};
       fifo_count <= fifo_count_next;
 
-      // Room for every word already taken plus one more
-      if (transfer) begin
+      // Room for every word already taken plus one more. A word with no good slot takes no room,
+      // so its parity is read at the port.
+      if (transfer & port_good) begin
         ready_q <= fifo_count_next < 7'd63;
       end
       else begin
@@ -139,7 +155,7 @@ module msr_parent_rx (
   // Slot-1 valid bits
   always_ff @(posedge clk) begin
     if (fifo_write) begin
-      second_valid[write_pointer] <= input_valid[1];
+      second_valid[write_pointer] <= keep_first & keep_second;
     end
   end
 
@@ -147,7 +163,7 @@ module msr_parent_rx (
     .clk           (clk),
     .write_enable  (fifo_write),
     .write_address (write_pointer),
-    .write_data    (input_data),
+    .write_data    (write_word),
     .read_enable   (fifo_read),
     .read_address  (read_pointer),
     .read_data     (read_data)

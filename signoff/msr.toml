@@ -81,3 +81,9 @@ scheme = "qualified"
 from = ["u_ahb_slave.collector_data"]
 to = ["u_ahb_slave.read_data_q"]
 reason = "counter value held by the clk side from acknowledge until the request falls; the hclk side loads it only after its synchronized acknowledge"
+
+# directed run of the parity drop, beside the twelve runs of design.json
+[[extra_bench]]
+top = "msr_tb"
+files = ["tb/msr_model.sv", "tb/msr_tb.sv"]
+plusargs = ["+test=parity_drop"]

@@ -276,11 +276,12 @@ package msr_model;
   endclass
 
   // Scoreboard
-  // Every accepted event is routed by the model at acceptance, and each expected copy waits in a
-  // queue per destination and source. A copy that arrives removes every older copy of the same
-  // queue, which the block must have dropped, so drops are found by order alone and then checked
-  // against CHILD_DROP and UP_DROP. A tag under a write of unknown outcome is routed to the union of
-  // its old and new entries, and copies of such events are optional.
+  // Every accepted event is routed by the model at acceptance, unless its payload parity is bad,
+  // in which case it is only counted. Each expected copy waits in a queue per destination and
+  // source. A copy that arrives removes every older copy of the same queue, which the block must
+  // have dropped, so drops are found by order alone and then checked against CHILD_DROP and
+  // UP_DROP. A tag under a write of unknown outcome is routed to the union of its old and new
+  // entries, and copies of such events are optional.
   // For long counter runs the scoreboard can count only. It then tracks no copy, and counts each
   // routed copy as dropped until it arrives, so the drop counts are exact once the block is quiet
   // and an upper bound before.
@@ -400,6 +401,9 @@ package msr_model;
         counts.add(PARENT_IN);
         if (parity_bad(spike)) counts.add(PARENT_PARITY);
       end
+
+      // dropped at its port, with no lookup and no copy
+      if (parity_bad(spike)) return;
 
       if (source < CHILDREN && spike[26]) begin
         result = route(source, spike, '0);
