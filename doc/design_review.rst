@@ -10,7 +10,8 @@ to C7. The specification describes the design with all fixes in place. The chang
 1.1 (events with bad payload parity dropped at ingress) was reviewed in the same way, by a
 reviewer given only the specification, the interface document and the text of the change.
 Findings E1 to E9 come from that review and are fixed in the 1.1 document (Release 1.1: events
-with bad parity dropped at ingress), which also covers the findings on wording.
+with bad parity dropped at ingress), which also covers the findings on wording. Release 1.2
+removes the limit that 1.1 kept for E1.
 
 The last column names the testbench run (``test=NAME``) or the layout check that covers each
 finding.
@@ -173,11 +174,15 @@ finding.
        hold the link off. Ready counts the word in the input register before its parity is
        known.
      - moderate
-     - The exact ready rule is stated, counting the word in the input register whatever its
-       parity. The one cycle is listed as a limit of 1.1; checking the parity ahead of the input
-       register would put a parity tree on the path to the ready register.
-     - ``test=parity_drop`` (ready checked edge by edge against the rule at 63 words, 82 bad and
-       89 good words at the threshold)
+     - 1.1 states the exact ready rule, counting the word in the input register whatever its
+       parity, and lists the one cycle as a limit. Release 1.2 closes it. The parity of
+       the word being taken is read at the port (``parent_in_data`` bits 11:0 and 43:32), and
+       ready keeps a place for it only when it has a good slot, so with 63 words held a word
+       with no good slot leaves ready high. The parity tree now lies between the parent inputs
+       and the ready register.
+     - ``test=parity_drop`` (ready checked edge by edge against the exact rule at 63 words). It
+       passes on the 1.2 RTL, with 162 words with no good slot and 170 good ones taken at 63
+       words, and fails on the 1.1 RTL with 93 mismatches.
    * - E2
      - "Good events are routed exactly as in 1.0" gave a checker no reference: with a bad event
        taken ahead of a good one, grants, egress order and dispatch phase all differ from a 1.0

@@ -1,6 +1,13 @@
 Release 1.1: events with bad parity dropped at ingress
 ======================================================
 
+From release 1.2 the drop of events with bad parity is part of the specification and of the RTL,
+and this document stays as the record of release 1.1. The patches, the ECO stage and the make
+targets that it names are those of commit e263b70. One behaviour differs in 1.2.
+``parent_in_ready`` counts the word being taken only when it has a good slot, so with 63 words in
+the receive buffer a word with no good slot no longer holds the link off for a cycle
+(Cormorant-MSR specification, section Queues).
+
 Release 1.0 forwards an event whose payload parity is bad like any other and only counts it. In
 release 1.1 such an event is still counted, and is then dropped at the port where it came in. It
 makes no lookup and no copy, and the port is never held off for it. Good events are routed

@@ -211,3 +211,23 @@ falls for them. The parent link's ready counts a word in the input register as o
 its parity is known, so when the receive buffer holds 63 words, a bad word can hold
 ``parent_in_ready`` low for one cycle. The details are in the 1.1 document (Release 1.1: events
 with bad parity dropped at ingress).
+
+
+From release 1.1 to 1.2
+-----------------------
+
+Release 1.2 is a new layout from RTL that contains the parity drop of 1.1, so events with bad
+parity are counted and dropped at their port as described above. The counters keep the meaning
+they have in 1.1.
+
+One behaviour at the parent link changes. ``parent_in_ready`` now counts the word being taken only
+when it has a good slot, so when the receive buffer holds 63 words a word with no good slot leaves
+ready high, where 1.1 held it low for one cycle. A word with a good slot still holds it low for
+that cycle. The exact rule is in the interface document, section Link transfers. The block reads
+the parity of the word at its pins for this. The parent link's budget of 550 ps is unchanged.
+
+The outline, the pins, their layers and their order are those of 1.0, and the pins of the 1.2
+layout are checked against a table of 1.0's pins generated from its routed layout. The placement,
+the clock tree and the scan chains are built anew, so the chain file and the Liberty views of 1.2
+replace those of 1.1. What the Liberty views of 1.2 model, and what they leave out, is given under
+Limits of the views.

@@ -238,10 +238,13 @@ edge at which both are high counts. When the block raises one of its own valid o
 valid high and the data unchanged until the transfer. Only the assertion of ``rst_n`` ends such an
 offer early. The block never waits for ready before raising valid.
 
-**Child inputs.** Each child has a four-entry ingress queue. ``child_in_ready[i]`` is high in a
-cycle exactly when the ingress queue of child ``i`` held fewer than four events after the
-previous edge and the main domain is out of reset. For example, a child whose lane grants it
-nothing can make four transfers in four cycles, and its ready is low in the fifth.
+**Child inputs.** Each child has a four-entry ingress queue, which holds good events only (see
+Events with bad parity below). ``child_in_ready[i]`` is high in a cycle exactly when the ingress
+queue of child ``i`` held fewer than four events after the previous edge and the main domain is
+out of reset. For example, a child whose lane grants it nothing can make four transfers of good
+events in four cycles, and its ready is low in the fifth. Bad events taken in between do not
+count, so a child can send bad events at its full rate and its ready never falls for them. When
+the queue is full of good events, a bad event waits for ready like any other.
 
 **Child outputs.** Each child has an egress queue of ``EGRESS_DEPTH`` entries and an output
 register, so it holds up to ``EGRESS_DEPTH + 1`` events. A child may hold ``child_out_ready`` low
@@ -251,11 +254,62 @@ its queue full are dropped and counted in ``CHILD_DROP[i]``.
 **Parent input.** A word carries one or two events. ``parent_in_valid`` is 1 for one event in
 slot 0 and 3 for two events, of which slot 0 is the older. The parent must not drive 2, and
 the block's response to it is not specified. A word is transferred at an edge where
-``parent_in_valid[0]`` and ``parent_in_ready`` are high. ``parent_in_ready`` comes from a
-register and falls only when the receive buffer (64 words) is nearly full. No word that was
-transferred is ever lost. While the parent sends a word every cycle and no table write is made,
-``parent_in_ready`` stays high. Each table write holds the reading of the receive buffer for one
-cycle.
+``parent_in_valid[0]`` and ``parent_in_ready`` are high, whatever the parity of its slots. The
+receive buffer holds 64 words, and a word that has a good slot (slot 0 good, or slot 1 valid and
+good) takes one of them. A word taken at edge ``k - 1`` is written into the buffer at edge ``k``
+when it has a good slot. ``parent_in_ready`` comes from a register. With ``n`` the number of words
+held in the buffer after edge ``k``, ``parent_in_ready`` is high in the cycle after edge ``k``
+exactly when the main domain is out of reset and
+
+* ``n`` is below 63 and a word with a good slot was taken at edge ``k``, or
+* ``n`` is below 64 and no word, or a word with no good slot, was taken at edge ``k``.
+
+So with 63 words in the buffer after edge ``k``, a word with two bad slots (or a single bad event)
+taken at edge ``k`` leaves ``parent_in_ready`` high, and a word with a good slot holds it low for
+the next cycle. No good
+event that was transferred is ever lost. While the parent sends a word every cycle and no table
+write is made, ``parent_in_ready`` stays high. Each table write holds the reading of the receive
+buffer for one cycle.
+
+**Events with bad parity.** An event whose payload parity is bad (the exclusive OR of its bits 11:0
+is 1) is taken like any other, counted, and dropped at its port. It makes no lookup and no copy, and
+it is counted in ``CHILD_IN[i]`` and ``CHILD_PARITY[i]``, or in ``PARENT_IN`` and ``PARENT_PARITY``,
+and in no other counter, so the good events of a port are ``CHILD_IN[i] - CHILD_PARITY[i]`` or
+``PARENT_IN - PARENT_PARITY``. A child event is dropped at the edge at which it is taken. A parent
+word is checked slot by slot at the next edge, and only valid slots are checked and counted, so the
+data of slot 1 in a word with ``parent_in_valid`` 1 is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Slot 0
+     - Slot 1
+     - Kept
+   * - good
+     - good
+     - the word as received, two events
+   * - good
+     - bad or absent
+     - slot 0 alone, as a single event
+   * - bad
+     - good
+     - the event of slot 1, moved down to slot 0, as a single event
+   * - bad
+     - bad or absent
+     - nothing
+
+Seen at the ports, the block behaves as it would on the same input with each bad child transfer
+replaced by a cycle in which ``child_in_valid[i]`` is low, and each bad parent slot removed as in
+the table, where a word left with nothing becomes a cycle in which ``parent_in_valid`` is 0.
+The one difference is that ``CHILD_IN[i]``, ``CHILD_PARITY[i]``, ``PARENT_IN`` and
+``PARENT_PARITY`` also count the removed events. This holds for ``parent_in_ready`` too, and for
+order, latency and throughput.
+
+Because the parity decides what is stored, a source must drive known values on
+``child_in_data`` bits ``32i+11:32i`` whenever ``child_in_valid[i]`` is high, on ``parent_in_data``
+bits 11:0 whenever ``parent_in_valid[0]`` is high, and on bits 43:32 whenever
+``parent_in_valid[1]`` is high.
 
 **Parent output.** Words leave in the same format, with ``parent_out_valid`` 1 or 3 and slot 0
 the older event. A word holds two events when the merge queue holds two or more at the cycle the
@@ -436,7 +490,7 @@ counters.
      - ``CHILD_IN[i]``
      - R
      - 0
-     - Events taken from child ``i``
+     - Events taken from child ``i``, bad ones included
    * - 0x1040 + 4i, i 0 to 15
      - ``CHILD_DROP[i]``
      - R
@@ -446,17 +500,17 @@ counters.
      - ``CHILD_PARITY[i]``
      - R
      - 0
-     - Events taken from child ``i`` with bad payload parity
+     - Events taken from child ``i`` with bad payload parity, which were dropped
    * - 0x10C0
      - ``PARENT_IN``
      - R
      - 0
-     - Events taken from the parent link, each valid slot counted
+     - Events taken from the parent link, each valid slot counted, bad ones included
    * - 0x10C4
      - ``PARENT_PARITY``
      - R
      - 0
-     - Events taken from the parent link with bad payload parity
+     - Valid slots taken from the parent link with bad payload parity, which were dropped
    * - 0x10C8
      - ``UP_DROP``
      - R
@@ -522,8 +576,8 @@ Successive writes to one entry take effect in the order of their accesses.
 
 **Parent word and table write.** The parent dispatch and the table writes share one scheduler. A
 pending table write has priority, so the parent word waits one cycle in the receive buffer and is
-dispatched in the next cycle. Nothing is lost and the parent order is kept, and if the buffer fills
-the link is held off by ``parent_in_ready``.
+dispatched in the next cycle. No good event is lost and the parent order is kept, and if the buffer
+fills the link is held off by ``parent_in_ready``.
 
 **Up copies from four lanes at once.** Up copies enter a merge queue of eight events, up to four
 at one edge, in lane order 0 to 3. When fewer places are free than copies arrive, the copies of the
@@ -550,7 +604,9 @@ released at any time. ``hresetn`` is released after a rising edge of ``hclk``, a
 specifies. Each reset must stay low for at least four cycles of its own clock, and both clocks
 must run while either reset is low, because the registers behind it are reset synchronously and
 each domain clears its end of the crossings from a synchronized copy of the other domain's reset.
-The table keeps its contents through both resets.
+The table keeps its contents through both resets. A bad event is taken only where a good one
+would be, so these rules hold for bad events as well, and while ``hresetn`` alone is low, bad
+events are dropped and counted as usual.
 
 .. list-table::
    :header-rows: 1

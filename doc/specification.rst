@@ -71,8 +71,8 @@ Routing
 
 An event from child ``c`` is routed as follows.
 
-* When header bit 26 is set, the event goes to the parent unchanged. It is not looked up, no bank
-  is enabled for it and no check is made.
+* When header bit 26 is set and the payload parity is good, the event goes to the parent
+  unchanged. It is not looked up, no bank is enabled for it and no entry check is made.
 * Otherwise entry ``event[21:12]`` is read. When its check fails, the event produces no copy at all
   and ``CHECK_FAIL`` of the lane is counted.
 * Otherwise each child ``i`` with mask bit ``i`` set gets the event unchanged, except child ``c``
@@ -84,8 +84,14 @@ An event from the parent is always looked up and its header is not read. The mas
 is, and ``up`` and ``mirror`` are ignored, so nothing goes back up. A failed check drops it and is
 counted as above.
 
-Payload parity is checked at each ingress port. An event with bad parity is counted
-(``CHILD_PARITY[c]`` or ``PARENT_PARITY``) and routed unchanged like any other.
+Payload parity is checked at each ingress port, and an event with bad parity is counted and
+dropped there. It is taken like any other event and counted in ``CHILD_IN[c]`` and
+``CHILD_PARITY[c]``, or in ``PARENT_IN`` and ``PARENT_PARITY``. It takes no lookup, makes no copy
+for any child or for the parent, is not counted in ``CHECK_FAIL``, and its port is never held off
+for it. A child event with header bit 26 set is checked and dropped in the same way. A child event
+is dropped at its ingress queue write. A parent word is checked slot by slot at the receive buffer
+write, where each bad slot is dropped and a good slot 1 behind a bad slot 0 moves down to slot 0
+(section Queues).
 
 For example, take child 5 sending ``0x1952354B``. Its header bit 26 is 0, its source field is 5,
 its tag is 0x123 and its parity is good. Let entry 0x123 be ``0xA55700A1``, which has mask 0x00A1
@@ -99,7 +105,9 @@ Drops and backpressure
 ----------------------
 
 Once an event has its lookup slot it never waits. Backpressure exists only at the ingress ports,
-through ``child_in_ready`` and ``parent_in_ready``. A copy is dropped in exactly three cases.
+through ``child_in_ready`` and ``parent_in_ready``. An event with bad payload parity is dropped
+whole at its port, before any lookup (section Routing). Apart from that, a copy is dropped in
+exactly three cases.
 
 * A copy for child ``i`` that finds the egress queue of child ``i`` full is dropped and counted in
   ``CHILD_DROP[i]``.
@@ -128,7 +136,8 @@ follows from four properties of the design.
   same number of stages.
 * An egress queue and the merge queue take same-cycle writes in lane order 0 to 3.
 * The two events of a parent word go to a lower and a higher lane in the same cycle, slot 0 (the
-  older) to the lower one, and each later word is dispatched in a later cycle.
+  older) to the lower one, and each later word is dispatched in a later cycle. A slot 1 moved
+  down to slot 0 is still older than every event of the later words.
 * A table write delays the whole parent dispatch by one cycle, never a single lane's share of it.
 
 
@@ -275,7 +284,7 @@ loads either the receive buffer's read data register with one parent word (a pai
 event) or the table write register, never both. A pending table write has priority. Both paths
 then have the same number of registers to the grant (one in the west column, one at the lane), so a
 write's grant cycle cannot carry a parent event. A write costs the parent link one cycle, and the
-link is held off by ``parent_in_ready`` if the receive buffer fills. Nothing is lost.
+link is held off by ``parent_in_ready`` if the receive buffer fills. No good event is lost.
 
 A word read in cycle D goes to lanes 0 and 2 when D is even and to lanes 1 and 3 when D is odd,
 by a free-running phase flop. Slot 0 goes to the lower lane and slot 1 to the higher one. A single
@@ -304,7 +313,12 @@ Queues
 
 **Ingress.** Each child has a four-entry queue in its lane's channel. ``child_in_ready`` is
 registered from the occupancy the queue will have after the current edge, so a child that is
-granted as fast as it sends does not see ready fall.
+granted as fast as it sends does not see ready fall. An event with bad payload parity is taken and
+counted but not written, so the write pointer, the occupancy and the next ``child_in_ready`` are
+what they would be without the transfer, and a child can send bad events at its full rate without
+ready falling. We drop at the write and not at the grant, because at the grant the bad event would
+already hold a place, and removing it there would cost the port a cycle of the queue head or hold
+ready low for it.
 
 **Egress.** Each child has a queue of ``EGRESS_DEPTH`` entries (planned at 8, 4 to 12 accepted, and set to 11 at the first synthesis)
 and an output register, in the north or south band next to its own pins. It takes up to
@@ -314,8 +328,20 @@ one-hot pointers, and each entry is clock gated.
 
 **Parent receive.** The input register feeds a 64-word receive buffer (``fakeregfile_64x64``,
 64 bits a word) with 64 slot-1 valid flops beside it, because a word of two events has no spare
-bit. Words stay whole and in order. ``parent_in_ready`` is registered from the buffer's occupancy
-with room for the words still in flight.
+bit. Each valid slot of the input register is checked at the buffer write, and the data of an
+invalid slot 1 is ignored. A word with two good events is written as received. A bad slot is
+dropped, and a good slot 1 behind a bad slot 0 is moved down to slot 0 and written as a single
+event, so slot 0 stays the older event. A word with no good slot is not written, so it takes no
+room and no read cycle, and the scheduler goes on as if no word had come. Words stay in order.
+
+``parent_in_ready`` is registered. After an edge at which a word with a good slot is taken (slot 0
+good, or slot 1 valid and good), it is high when the buffer will hold fewer than 63 words.
+After any other edge, with no word taken or a word with no good slot, it is high when the buffer
+will hold fewer than 64. The parity of the word being taken is therefore read at the port, from
+``parent_in_data`` bits 11:0 and 43:32, on the path to the ready register. A word with no good
+slot then never holds the link off, also with 63 words in the buffer. For example, when the buffer
+holds 63 words after an edge, ready stays high after it if the word taken at that edge has two bad
+slots, and is low for the next cycle if that word has a good slot.
 
 **Parent transmit.** Each lane's up copy is registered in an up station in the west column. A merge
 queue of eight events takes up to four a cycle in lane order and writes one word a cycle (two
@@ -447,19 +473,22 @@ flops, all four copies are written or none.
 Each domain learns of the other's reset through a ``msr_sync`` of the other domain's ``reset``,
 ORed with its own, and uses the result only for its end of the crossings.
 
-**Main reset alone.** From the moment ``rst_n`` falls, no link takes or offers a transfer. Two
-edges later the queues, pipeline registers and counters of the main domain are cleared, so the
-events inside the block is lost without being counted. The tables keep their contents. The fabric
+**Main reset alone.** From the moment ``rst_n`` falls, no link takes or offers a transfer. Two edges
+later the queues, pipeline registers and counters of the main domain are cleared, so the events
+inside the block are lost without being counted. A bad event taken before ``rst_n`` falls has been
+dropped at that edge (child) or is dropped at the next one (parent), and whether its count reached
+the counters first is not visible once they are cleared. The tables keep their contents. The fabric
 domain goes on, and the slave answers all accesses with ERROR while it sees the main domain in
 reset. The ready outputs rise again once the logic behind them is out of reset, about five edges
 after ``rst_n`` rises.
 
 **Fabric reset alone.** While ``hresetn`` is low the slave holds ``ahb_hreadyout`` high and
 ``ahb_hresp`` at OKAY, as AHB-Lite requires, and the master issues only IDLE. The main domain goes
-on routing and counting, and the tables keep their contents. A table write caught by ``hresetn`` is
-performed in all four copies or in none, because it is issued by a single register load in the west
-column. After ``hresetn`` rises, the slave holds the first access with wait states until its own
-state is out of reset and the acknowledges read idle, and then performs it.
+on routing and counting, bad events included, and the tables keep their contents. A table write
+caught by ``hresetn`` is performed in all four copies or in none, because it is issued by a single
+register load in the west column. After ``hresetn`` rises, the slave holds the first access with
+wait states until its own state is out of reset and the acknowledges read idle, and then performs
+it.
 
 
 Modes and scan
@@ -672,11 +701,15 @@ register and the bank's address pins (55 ps setup with the derate) within one cy
 the 1,000 ps cycle, and 1.0 ns on AHB-Lite of the 2.0 ns ``hclk`` cycle) count from the mean clock
 arrival at the port registers. A child input thus has about 550 ps for its input buffer and wire
 after 30 ps of uncertainty and setup, and its ingress queue lies at most about 60 um from its pins.
-A parent input has about 400 ps for the 30 um column. An output has 570 ps (child) or 420 ps
-(parent) from the clock, and the output registers sit beside their pins. The one long path to the
-ports is ``port_enable``, which runs about 300 um from the reset synchronizer in the west column
-to the far child ports, about 150 ps buffered. AHB-Lite has about 940 ps on each side after the
-60 ps of uncertainty. Hold with a minimum external delay of 0 is closed by repair at the FF corner.
+A parent input has about 400 ps for the 30 um column. The parity of a payload is a tree of four XOR2
+levels, 40 to 60 ps each at SS in the kit's tables. One tree lies between child data bits 11:0 and
+the ingress queue's write logic and clock gate enables, and two (bits 11:0 and 43:32) lie between
+the parent data pins and the ``parent_in_ready`` register, so about 200 ps of each of these budgets
+goes to parity. An output has 570 ps (child) or 420 ps (parent) from the clock, and the output
+registers sit beside their pins. The one long path to the ports is ``port_enable``, which runs about
+300 um from the reset synchronizer in the west column to the far child ports, about 150 ps buffered.
+AHB-Lite has about 940 ps on each side after the 60 ps of uncertainty. Hold with a minimum external
+delay of 0 is closed by repair at the FF corner.
 
 **Threshold voltage.** SLVT is used for the clock trunk and for repair of the worst paths, and is
 held to 28% of cells. LVT is not restricted.
