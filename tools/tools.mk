@@ -34,9 +34,9 @@ EQUIVALENCE_RUN = eqcheck --config job.yaml
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Bus layers, set by the router's per-net command before global placement, and again before
-# global routing for the buffers and inverters that repair added since
+# global routing (from flow/global_route_setup.tcl) for the buffers and inverters that repair
+# added since
 export PRE_GLOBAL_PLACE_TCL = $(CURDIR)/tools/bus_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/tools/bus_layers.tcl
 
 # Clock tree options of the router
 # Its own choice (RVT buffers, leaves at 37.5 ps) gave 9 levels and 438 ps of insertion at the
