@@ -38,6 +38,7 @@ OPEN_ROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: floorplan place detail_place picture check_place check_detail_place
 .PHONY: cts global_route route eco gds check_clock_tree check_clock_tree_negative layout_picture
+.PHONY: check_global_route check_global_route_negative
 
 $(PLACE_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(PLACE_RESULTS)
@@ -100,12 +101,22 @@ $(PLACE_DIR)/msr_cts.def: $(PLACE_RESULTS)/4_cts.odb
 	STAGE_ODB=$< STAGE_DEF=$@ $(WRITE_VIEWS)
 
 # Global routing
-# It stops on overflow, so detailed routing starts only from a clean global route.
+# Detailed routing starts only from a global route without overflow.
 global_route: $(PLACE_DIR)/msr_global_route.def
 
 $(PLACE_RESULTS)/5_1_grt.odb: $(PLACE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) $(MSR_ROOT)/tools/bus_layers.tcl \
-  $(MSR_ROOT)/flow/bus_nets.tcl $(MSR_ROOT)/flow/bus_plan.csv
+  $(MSR_ROOT)/flow/bus_nets.tcl $(MSR_ROOT)/flow/bus_plan.csv $(MSR_ROOT)/flow/global_route_setup.tcl
 	$(ORFS) do-5_1_grt
+
+# The last global route of the stage, after its repairs, must have no gcell edge over its derated
+# capacity
+GLOBAL_ROUTE_REPORT = $(PLACE_DIR)/reports/asap7/msr/base/congestion_post_recover_power.rpt
+
+check_global_route: $(PLACE_RESULTS)/5_1_grt.odb
+	python3 $(MSR_ROOT)/scripts/check_global_route.py $(GLOBAL_ROUTE_REPORT)
+
+check_global_route_negative:
+	! python3 $(MSR_ROOT)/scripts/check_global_route.py $(MSR_ROOT)/tests/cases/congestion_overflow.rpt
 
 $(PLACE_DIR)/msr_global_route.def: $(PLACE_RESULTS)/5_1_grt.odb
 	STAGE_ODB=$< STAGE_DEF=$@ $(WRITE_VIEWS)
@@ -114,6 +125,7 @@ $(PLACE_DIR)/msr_global_route.def: $(PLACE_RESULTS)/5_1_grt.odb
 route: $(PLACE_DIR)/msr_routed.def
 
 $(PLACE_RESULTS)/5_route.odb: $(PLACE_RESULTS)/5_1_grt.odb
+	python3 $(MSR_ROOT)/scripts/check_global_route.py $(GLOBAL_ROUTE_REPORT)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(PLACE_DIR)/msr_routed.def: $(PLACE_RESULTS)/5_route.odb

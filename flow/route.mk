@@ -9,12 +9,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MSR_SDC = $(MSR_ROOT)/constraints/msr_func.sdc
 export MSR_SHIFT_SDC = $(MSR_ROOT)/constraints/msr_shift.sdc
 export MSR_CLOCK_LAYER = M5
+export MSR_CLOCK_STRUCTURE ?= builder
 
 # Repair
 # A hold margin of 15 ps covers the step from placement estimates to extracted wires, which cost
 # up to 12 ps at the fast corner.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(MSR_ROOT)/flow/global_route_setup.tcl
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the grid.
