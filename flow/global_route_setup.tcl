@@ -7,4 +7,4 @@ source [file join $::env(MSR_ROOT) tools bus_layers.tcl]
 # and one via landing for every 0.05 um2 on M6, which takes about 12% of its tracks. The
 # stock quarter takes three of the eight or nine tracks that an M6 gcell edge holds, so M6 is
 # derated by one track instead.
-set_global_routing_layer_adjustment M6 0.12
+set_global_routing_layer_adjustment M6 0.10

@@ -42,3 +42,4 @@ signoff-parity-b,2026-12-21,d9a3c2e,sign-off (1.1),,,,,,,,"--only function, froz
 release-1-1,2026-12-21,e263b70,sign-off (1.0 and 1.1),14.8,0.0,12.5,0,0,9892.3,59554,"make signoff from a clean checkout: SIGNOFF PASS msr (28 passed) and msr_parity (29 passed), every own check of both passed; 1.0 record unchanged; 65 minutes at eight threads; figures of 1.1"
 release-1-1-bars,2026-12-21,e263b70,sign-off (1.1),14.8,0.0,12.5,0,0,9892.3,59554,"signoff run signoff/msr_parity.toml --release on the release build: SIGNOFF PASS, 30 passed, record 21 of 21"
 ci-e263b70,2026-12-21,e263b70,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 16m44s, beside the release run"
+parent-ready-1-2,2026-12-22,7d6707b,simulation,,,,,,,,"test=parity_drop on the 1.2 RTL passes; with the 1.1 ready rule put back it fails with 93 mismatches"
