@@ -314,9 +314,11 @@ Queues
 **Ingress.** Each child has a four-entry queue in its lane's channel. ``child_in_ready`` is
 registered from the occupancy the queue will have after the current edge, so a child that is
 granted as fast as it sends does not see ready fall. An event with bad payload parity is taken and
-counted but not written, so the write pointer, the occupancy and the next ``child_in_ready`` are
-what they would be without the transfer, and a child can send bad events at its full rate without
-ready falling. We drop at the write and not at the grant, because at the grant the bad event would
+counted but not stored. Its data is loaded into the free entry at the write pointer like any
+other, which keeps the parity tree off the entries' clock gate enables, but the write pointer, the
+occupancy and the next ``child_in_ready`` are what they would be without the transfer. The next
+event overwrites the entry, and a child can send bad events at its full rate without ready
+falling. We drop at the write and not at the grant, because at the grant the bad event would
 already hold a place, and removing it there would cost the port a cycle of the queue head or hold
 ready low for it.
 

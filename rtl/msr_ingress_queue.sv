@@ -40,13 +40,16 @@ module msr_ingress_queue (
   assign store = accept & !payload_odd;
 
   // Entry registers
+  // Every event taken is loaded into the free entry at the write pointer, so the parity tree
+  // stays off the clock gate enables. A bad event's entry is not counted as filled, so the next
+  // event overwrites it.
   for (genvar j = 0; j < 4; j++) begin : g_entry
     logic        entry_clock;
     logic [31:0] stored;
 
     msr_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((store & write_pointer[j]) | reset),
+      .enable      ((accept & write_pointer[j]) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
