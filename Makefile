@@ -13,6 +13,7 @@ include tools/scan.mk
 include tools/clock_gates.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/pins.mk
 include flow/bus_plan.mk
 include flow/hold.mk
 

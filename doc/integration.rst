@@ -51,7 +51,7 @@ Clocks
 on the west edge. The block's own trees bring both to their registers. ``hclk`` is delayed at
 its port to about the insertion of ``clk``, so that scan shift, which times both clocks together,
 needs no hold delay between them. Insertion from the clock pin to the registers and SRAMs, from
-the Liberty views (clock tree paths at zero input slew):
+the clock tree paths that the model writer gives at zero input slew, before the derates:
 
 ========== =================== ===================
 Corner     ``clk``             ``hclk``
@@ -63,7 +63,8 @@ FF         153 to 206 ps       184 to 192 ps
 
 ``make check_clock_tree`` measures ``clk`` on the extracted layout at 307 ps of insertion and 64 ps
 of skew at SS, against the specification's 350 ps and 80 ps; the SRAM clock pins are the earliest
-sinks (243 to 277 ps at SS).
+sinks (243 to 277 ps at SS). The Liberty views carry the 5% derates in these paths too, so they
+give ``clk`` 216 to 321 ps at SS (see Limits of the views).
 
 
 Port budgets
@@ -139,7 +140,9 @@ Views
 -----
 
 ``make views`` writes these into ``build/views/`` from the routed database. ``make check_views``
-holds the abstract to the layout and the Liberty to the router's timing of the routed layout.
+holds the abstract to the layout, and the Liberty with the reset bounds to the layout's own
+timing at every corner, derates included. ``make check_pins`` holds the routed layout and the
+abstract to the outline and pins of release 1.0.
 
 ================================= =================================================================
 File                              Contents
@@ -149,7 +152,10 @@ File                              Contents
 ``msr.lef``                       abstract: outline, pins, every layer obstructed over the die
 ``msr.v``                         netlist without physical cells (taps, fillers)
 ``msr_physical.v``                netlist with every cell and the supplies
-``msr_ss.lib``, ``_tt``, ``_ff``  timing model at SS (0.63 V, 100 C), TT and FF, one session each
+``msr_ss.lib``, ``_tt``, ``_ff``  timing model at SS (0.63 V, 100 C), TT and FF, one session each,
+                                  with the sign-off derates of 5% early and late in every arc
+``msr_reset_bounds.sdc``          bounds of the reset paths through the block, on its pins, for a
+                                  top that times it by the Liberty view
 ``msr_ss.spef``, ``_tt``, ``_ff`` parasitics; the kit has one set of extraction rules, so the three
                                   are the same wires
 ``msr_func.sdc``, ``_shift``      constraints of each mode, with the budgets' reference registers
@@ -164,10 +170,25 @@ Limits of the views and estimates
   SRAM paths in the timing and the Liberty are estimates.
 * The macro power is the specification's estimate (3 mW a bank, 4 mW a parent buffer at full
   rate), so the power figure and the drop at the SRAMs are estimates.
-* The Liberty views carry the constraints' derates in setup and hold, but clock to output is
-  not derated, so a top that sets no derate of its own reads outputs about 5% early. Path
-  exceptions with ``-through`` are left out of the models, among them the bounds of the reset
-  paths to the ports.
+* The Liberty views carry the sign-off derates, 5% early and late on cells and nets. Setup and
+  hold come from derated paths. The model writer leaves the derates out of the delay arcs, so
+  ``make views`` scales every clock to output, reset and clock tree arc by the constraints'
+  factors after writing (early times by 0.95, late times by 1.05). A top that derates its own
+  cells must therefore set the block's instance back to 1.0 (``set_timing_derate -early 1.0
+  -cell_delay`` and ``-late 1.0`` on the instance), or the block's arcs are derated twice.
+* The model writer leaves out path exceptions with ``-through``, so the Liberty holds each reset
+  path to the ports as a combinational arc without its bound. The bounds stand in
+  ``msr_reset_bounds.sdc``, written from the functional constraints on the block's pins: from
+  ``rst_n`` to the link ready and valid outputs within 1,000 ps, and from ``hresetn`` to the
+  AHB-Lite outputs within 3,000 ps, both without clock latency. A top reads it with
+  ``msr_instance`` set to the block's instance name.
+* ``make check_views`` compares 13 ports (setup and hold at inputs, latest and earliest clock to
+  output at outputs) and 5 reset paths with the layout at SS, TT and FF, within 2 ps. The layout
+  is timed with the functional constraints and their derates, the view with no derate and with
+  the reset bounds, as a top would time it. On the routed layout of release 1.0, the views
+  written by this flow agreed within 0.7 ps at every corner. The views of release 1.0 failed the
+  same check on every clock to output figure (by 12 to 35 ps) and every reset path (by 7 to
+  21 ps), while their setup and hold passed.
 * The abstract obstructs every layer over the whole die, so the chip routes no wires across the
   block.
 

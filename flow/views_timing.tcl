@@ -1,4 +1,4 @@
-# Liberty view and parasitics of the routed block at one corner
+# Parasitics and timing model of the routed block at one corner
 # Each corner gets a session of its own, because with several corners loaded the fast view gets
 # the slow corner's clock to output, which would hide hold misses at the top.
 

@@ -6,6 +6,10 @@ set table $::env(MSR_TABLE)
 if {![llength $ports]} {
   error "no ports to compare"
 }
+set reset_paths $::env(MSR_RESET_PATHS)
+if {![llength $reset_paths] || [llength $reset_paths] % 2} {
+  error "MSR_RESET_PATHS must hold pairs of a reset port and an output"
+}
 set tolerance [expr {[info exists ::env(MSR_TOLERANCE_PS)] ? $::env(MSR_TOLERANCE_PS) : 2.0}]
 
 # Design
@@ -49,20 +53,23 @@ if {$side eq "database"} {
 }
 
 # Constraints
-# The database side reads the same SDC as the view was written from. The model side takes its
-# clocks and its global derates, which a top applies to the view's delay arcs, while the
-# view's setup and hold already hold them. Neither side keeps uncertainty, which the view
-# leaves to the top.
+# The database side reads the same SDC as the view was written from, derates included. The
+# model side takes only its clocks and loads: the view carries the derates in its delay arcs
+# and checks, and a top sets no derate of its own on the block. Neither side keeps uncertainty,
+# which the view leaves to the top. The reset paths to the ports are bounded on the model side
+# by the bounds that go with the view, as a top would read them.
 if {$side eq "database"} {
   read_sdc $::env(MSR_SDC)
 } else {
   set source [open $::env(MSR_SDC)]
   while {[gets $source line] >= 0} {
-    if {[regexp {^(create_clock|set_load) } $line] || [regexp {^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay\s*$} $line]} {
+    if {[regexp {^(create_clock|set_load) } $line]} {
       eval $line
     }
   }
   close $source
+  set msr_instance u_block
+  source $::env(MSR_BOUNDS)
 }
 if {![llength [all_clocks]]} {
   error "no clock in $::env(MSR_SDC)"
@@ -142,6 +149,33 @@ foreach port $ports {
     lappend figures [list $port clock_to_output_late [expr {$period - $late_slack}] $late_end]
     lappend figures [list $port clock_to_output_early $early_slack $early_end]
   }
+}
+
+# Reset paths to the ports
+# The reset clears a flop of its synchronizer, whose output gates the port at once. The figure
+# is the latest arrival at the output after the reset port, under the reset path's bound.
+set clear_pins {}
+foreach pin [all_registers -async_pins] {
+  dict set clear_pins [get_full_name $pin] 1
+}
+foreach {reset port} $reset_paths {
+  set paths [find_timing_paths -from [get_ports $reset] -to [get_ports $port] -path_delay max \
+    -group_path_count 1 -endpoint_path_count 1]
+  set path [lindex $paths 0]
+  if {![llength $paths] || ![string is double -strict [get_property $path slack]]} {
+    error "no bounded path from $reset to $port"
+  }
+  set points [get_property $path points]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  set through [get_full_name [get_property [lindex $points end] pin]]
+  foreach point $points {
+    set pin [get_full_name [get_property $point pin]]
+    if {[dict exists $clear_pins $pin]} {
+      set through $pin
+      break
+    }
+  }
+  lappend figures [list $port "reset_from_$reset" $delay $through]
 }
 
 if {$side eq "database"} {

@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+"""Outline and pins of a routed DEF as a table, and a layout's DEF and abstract held to such a table."""
+
+import argparse
+import csv
+import os
+import sys
+from collections import Counter
+
+from check_abstract import LefError, read_macro
+from def_pins import ORIENTATIONS, DefError, point, tokens
+
+COLUMNS = ["kind", "name", "direction", "use", "port", "layer", "x1", "y1", "x2", "y2",
+           "status", "x", "y", "orientation"]
+SHOWN = 20
+
+
+class TableError(Exception):
+    pass
+
+
+# DEF
+
+def pin_rows(statement):
+    """Rows of one pin statement, a shape each, in the order of the DEF."""
+    words = tokens(statement)
+    if len(words) < 2 or words[0] != "-":
+        raise DefError("unreadable pin statement '%s'" % statement.strip()[:80])
+    name = words[1]
+    direction = ""
+    use = "SIGNAL"
+    ports = [{"shapes": [], "place": None}]
+    at = 2
+    while at < len(words):
+        word = words[at]
+        if word == "+":
+            at += 1
+        elif word == "PORT":
+            if ports[-1]["shapes"] or ports[-1]["place"]:
+                ports.append({"shapes": [], "place": None})
+            at += 1
+        elif word == "SPECIAL":
+            at += 1
+        elif word in ("NET", "DIRECTION", "USE"):
+            if word == "DIRECTION":
+                direction = words[at + 1]
+            elif word == "USE":
+                use = words[at + 1]
+            at += 2
+        elif word == "LAYER":
+            layer = words[at + 1]
+            at += 2
+            while words[at] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                at += 2
+            (x1, y1), (x2, y2) = point(words, at), point(words, at + 4)
+            ports[-1]["shapes"].append((layer, x1, y1, x2, y2))
+            at += 8
+        elif word in ("PLACED", "FIXED", "COVER"):
+            x, y = point(words, at + 1)
+            orientation = words[at + 5]
+            if orientation not in ORIENTATIONS:
+                raise DefError("pin %s has an unknown orientation %s" % (name, orientation))
+            ports[-1]["place"] = (word, x, y, orientation)
+            at += 6
+        else:
+            raise DefError("pin %s: '%s' is not read here" % (name, word))
+    rows = []
+    for number, port in enumerate(ports, 1):
+        if not port["shapes"] or port["place"] is None:
+            raise DefError("pin %s: port %d has no shape or no placement" % (name, number))
+        status, x, y, orientation = port["place"]
+        for layer, x1, y1, x2, y2 in port["shapes"]:
+            rows.append(["pin", name, direction, use, str(number), layer, str(x1), str(y1), str(x2), str(y2),
+                         status, str(x), str(y), orientation])
+    return rows
+
+
+def def_table(path):
+    design = units = die = None
+    rows = []
+    declared = None
+    names = []
+    in_pins = False
+    statement = ""
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not in_pins:
+                if words[:1] == ["DESIGN"]:
+                    design = words[1]
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = words[3]
+                elif words[:1] == ["DIEAREA"]:
+                    corners = tokens(" ".join(words[1:]).rstrip(";"))
+                    if len(corners) != 8:
+                        raise DefError("the die is not a rectangle: %s" % line.strip())
+                    die = [str(value) for value in point(corners, 0) + point(corners, 4)]
+                elif words[:1] == ["PINS"]:
+                    declared = int(words[1])
+                    in_pins = True
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            statement += line
+            if statement.rstrip().endswith(";"):
+                pin = pin_rows(statement.rstrip().rstrip(";"))
+                names.append(pin[0][1])
+                rows.extend(pin)
+                statement = ""
+        else:
+            raise DefError("%s has no complete PINS section" % path)
+    if design is None or units is None or die is None:
+        raise DefError("%s lacks DESIGN, UNITS or DIEAREA" % path)
+    if declared != len(names):
+        raise DefError("%s declares %d pins and holds %d" % (path, declared, len(names)))
+    if len(set(names)) != len(names):
+        raise DefError("%s gives a pin twice" % path)
+    head = [["design", design] + [""] * 12,
+            ["units", units] + [""] * 12,
+            ["die", design, "", "", "", ""] + die + ["", "", "", ""]]
+    return head + rows
+
+
+# Table file
+
+def write_table(rows, path, note):
+    with open(path, "w", newline="") as target:
+        target.write("# %s\n" % note)
+        writer = csv.writer(target, lineterminator="\n")
+        writer.writerow(COLUMNS)
+        writer.writerows(rows)
+
+
+def read_table(path):
+    with open(path, newline="") as source:
+        lines = source.read().splitlines()
+    if not lines or not lines[0].startswith("# Generated by "):
+        raise TableError("%s: the first line does not say how the table was generated" % path)
+    rows = list(csv.reader(lines[1:]))
+    if not rows or rows[0] != COLUMNS:
+        raise TableError("%s: line 2 is not the header %s" % (path, ",".join(COLUMNS)))
+    body = rows[1:]
+    for number, row in enumerate(body, 3):
+        if len(row) != len(COLUMNS) or row[0] not in ("design", "units", "die", "pin"):
+            raise TableError("%s: line %d cannot be read: %s" % (path, number, ",".join(row)))
+        numbers = row[6:10] if row[0] == "die" else row[6:10] + row[11:13] if row[0] == "pin" else []
+        if row[0] == "pin" and (not row[4].isdigit() or row[13] not in ORIENTATIONS):
+            raise TableError("%s: line %d cannot be read: %s" % (path, number, ",".join(row)))
+        try:
+            [int(value) for value in numbers]
+        except ValueError:
+            raise TableError("%s: line %d cannot be read: %s" % (path, number, ",".join(row)))
+    kinds = Counter(row[0] for row in body)
+    if kinds["design"] != 1 or kinds["units"] != 1 or kinds["die"] != 1 or not kinds["pin"]:
+        raise TableError("%s: needs one design, units and die line and the pins" % path)
+    return body
+
+
+def head_value(rows, kind):
+    return next(row for row in rows if row[0] == kind)
+
+
+def pins_of(rows):
+    pins = {}
+    for row in rows:
+        if row[0] == "pin":
+            pins.setdefault(row[1], []).append(row)
+    return pins
+
+
+def placed_shape(row, die):
+    """A table row's shape in the abstract's coordinates, from the die's lower left corner."""
+    transform = ORIENTATIONS[row[13]]
+    x, y = int(row[11]), int(row[12])
+    ax, ay = transform(int(row[6]), int(row[7]))
+    bx, by = transform(int(row[8]), int(row[9]))
+    return (row[5], min(ax, bx) + x - die[0], min(ay, by) + y - die[1],
+            max(ax, bx) + x - die[0], max(ay, by) + y - die[1])
+
+
+def shape_text(shape):
+    layer, x1, y1, x2, y2 = shape
+    return "%s (%d %d) (%d %d)" % (layer, x1, y1, x2, y2)
+
+
+# Comparisons
+
+def compare_def(reference, layout):
+    if reference == layout:
+        return []
+    faults = []
+    for kind in ("design", "units", "die"):
+        was, now = head_value(reference, kind), head_value(layout, kind)
+        if was != now:
+            faults.append("%s was %s, now %s" % (kind, " ".join(filter(None, was[1:])), " ".join(filter(None, now[1:]))))
+    was, now = pins_of(reference), pins_of(layout)
+    for name in was:
+        if name not in now:
+            faults.append("pin %s: missing" % name)
+    for name in now:
+        if name not in was:
+            faults.append("pin %s: new" % name)
+    for name in was:
+        if name not in now or was[name] == now[name]:
+            continue
+        if len(was[name]) != len(now[name]):
+            faults.append("pin %s: %d shapes, now %d" % (name, len(was[name]), len(now[name])))
+            continue
+        for old, new in zip(was[name], now[name]):
+            changed = ["%s %s, now %s" % (column, old[index], new[index])
+                       for index, column in enumerate(COLUMNS) if old[index] != new[index]]
+            if changed:
+                faults.append("pin %s port %s: %s" % (name, old[4], "; ".join(changed)))
+                break
+    order_was = [name for name in was if name in now]
+    order_now = [name for name in now if name in was]
+    if order_was != order_now:
+        at = next(index for index, pair in enumerate(zip(order_was, order_now)) if pair[0] != pair[1])
+        faults.append("pin order differs from position %d: %s was there, now %s"
+                      % (at + 1, order_was[at], order_now[at]))
+    if not faults:
+        faults.append("the tables differ in a line that no field shows")
+    return faults
+
+
+def compare_lef(reference, lef_path):
+    units = int(head_value(reference, "units")[1])
+    die = [int(value) for value in head_value(reference, "die")[6:10]]
+    design = head_value(reference, "design")[1]
+    macro, size, lef_pins = read_macro(lef_path, units)
+    faults = []
+    if macro != design:
+        faults.append("abstract: macro %s, the design is %s" % (macro, design))
+    if size != (die[2] - die[0], die[3] - die[1]):
+        faults.append("abstract: size %d x %d, die %d x %d" % (size + (die[2] - die[0], die[3] - die[1])))
+    pins = pins_of(reference)
+    for name in pins:
+        if name not in lef_pins:
+            faults.append("abstract: pin %s missing" % name)
+    for name in lef_pins:
+        if name not in pins:
+            faults.append("abstract: pin %s new" % name)
+    for name, rows in pins.items():
+        if name not in lef_pins:
+            continue
+        abstract = lef_pins[name]
+        if abstract["direction"] != rows[0][2] or abstract["use"] != rows[0][3]:
+            faults.append("abstract: pin %s is %s %s, was %s %s"
+                          % (name, abstract["direction"], abstract["use"], rows[0][2], rows[0][3]))
+        expected = Counter(placed_shape(row, die) for row in rows)
+        found = Counter(abstract["shapes"])
+        if expected != found:
+            lost = sorted((expected - found).elements())
+            gained = sorted((found - expected).elements())
+            faults.append("abstract: pin %s shape %s, was %s"
+                          % (name, shape_text(gained[0]) if gained else "none",
+                             shape_text(lost[0]) if lost else "none"))
+    rows = [["design", macro] + [""] * 12, ["units", str(units)] + [""] * 12,
+            ["die", macro, "", "", "", "", "0", "0", str(size[0]), str(size[1]), "", "", "", ""]]
+    for name, pin in lef_pins.items():
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            rows.append(["pin", name, pin["direction"] or "", pin["use"], "", layer,
+                         str(x1), str(y1), str(x2), str(y2), "", "", "", ""])
+    return faults, rows
+
+
+# Commands
+
+def write_command(arguments):
+    try:
+        rows = def_table(arguments.layout)
+    except (OSError, DefError, ValueError, IndexError) as error:
+        sys.exit("pin_table: %s" % error)
+    write_table(rows, arguments.table, arguments.note)
+    pins = len(set(row[1] for row in rows if row[0] == "pin"))
+    print("pin_table: %d pins with %d shapes of %s written to %s"
+          % (pins, sum(row[0] == "pin" for row in rows), arguments.layout, arguments.table))
+
+
+def check_command(arguments):
+    faults = []
+    checked = []
+    missing = [path for path in [arguments.reference, arguments.layout, arguments.abstract]
+               if path and not os.path.isfile(path)]
+    if missing:
+        for path in missing:
+            print("FAIL  cannot compare: %s is missing" % path)
+        sys.exit(1)
+    try:
+        reference = read_table(arguments.reference)
+        if arguments.layout:
+            layout = def_table(arguments.layout)
+            if arguments.out:
+                write_table(layout, os.path.join(arguments.out, "pins_layout.csv"),
+                            "Generated by scripts/pin_table.py (make check_pins) from %s" % arguments.layout)
+            faults += ["layout: %s" % fault for fault in compare_def(reference, layout)]
+            checked.append(arguments.layout)
+        if arguments.abstract:
+            lef_faults, lef_rows = compare_lef(reference, arguments.abstract)
+            if arguments.out:
+                write_table(lef_rows, os.path.join(arguments.out, "pins_abstract.csv"),
+                            "Generated by scripts/pin_table.py (make check_pins) from %s, shapes from the "
+                            "die's lower left corner" % arguments.abstract)
+            faults += lef_faults
+            checked.append(arguments.abstract)
+    except (OSError, DefError, LefError, TableError, ValueError, IndexError) as error:
+        print("FAIL  cannot compare: %s" % error)
+        sys.exit(1)
+    if not checked:
+        print("FAIL  cannot compare: no layout and no abstract given")
+        sys.exit(1)
+
+    for fault in faults[:SHOWN]:
+        print("FAIL  %s" % fault)
+    if len(faults) > SHOWN:
+        print("FAIL  ... %d more" % (len(faults) - SHOWN))
+    pins = pins_of(reference)
+    print("reference %s: %d pins with %d shapes, die %s"
+          % (arguments.reference, len(pins), sum(len(rows) for rows in pins.values()),
+             " ".join(head_value(reference, "die")[6:10])))
+    if faults:
+        print("pins: %d differences in %s" % (len(faults), ", ".join(checked)))
+        sys.exit(1)
+    print("pins: outline, pins, layers, order and shapes equal in %s" % ", ".join(checked))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    write = commands.add_parser("write", help="write the table of a routed DEF")
+    write.add_argument("layout", help="routed DEF")
+    write.add_argument("table", help="table to write")
+    write.add_argument("--note", required=True, help="first line of the table, after '# '")
+    check = commands.add_parser("check", help="hold a DEF and an abstract LEF to a table")
+    check.add_argument("reference", help="committed table")
+    check.add_argument("--layout", help="routed DEF")
+    check.add_argument("--abstract", help="abstract LEF")
+    check.add_argument("--out", help="folder for the tables written from the layout and the abstract")
+    arguments = parser.parse_args()
+    if arguments.command == "write":
+        if not arguments.note.startswith("Generated by "):
+            sys.exit("pin_table: the note must begin with 'Generated by '")
+        write_command(arguments)
+    else:
+        check_command(arguments)
+
+
+if __name__ == "__main__":
+    main()

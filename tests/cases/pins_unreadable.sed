@@ -1,0 +1,2 @@
+# The shape of clk's pin cut short
+/^pin,clk,/s/,[^,]*,[^,]*$//
