@@ -339,7 +339,9 @@ room and no read cycle, and the scheduler goes on as if no word had come. Words 
 ``parent_in_ready`` is registered. After an edge at which a word with a good slot is taken (slot 0
 good, or slot 1 valid and good), it is high when the buffer will hold fewer than 63 words.
 After any other edge, with no word taken or a word with no good slot, it is high when the buffer
-will hold fewer than 64. The parity of the word being taken is therefore read at the port, from
+will hold fewer than 64. The words held after an edge count the word that the input register
+writes at that edge and leave out the one read at it, so ready is high exactly when those words
+and the word just taken, if it has a good slot, leave one place free. The parity of the word being taken is therefore read at the port, from
 ``parent_in_data`` bits 11:0 and 43:32, on the path to the ready register. A word with no good
 slot then never holds the link off, also with 63 words in the buffer. For example, when the buffer
 holds 63 words after an edge, ready stays high after it if the word taken at that edge has two bad
@@ -384,8 +386,11 @@ The fastest counters rise by up to four a cycle, so at 1.0 GHz a counter wraps a
 They sit in five ``msr_counters`` instances near what they count. Slice L holds the 13 counters of
 its lane (``CHILD_IN``, ``CHILD_DROP`` and ``CHILD_PARITY`` of its four children and
 ``CHECK_FAIL[L]``), and the west column holds the four parent counters (``PARENT_IN``,
-``PARENT_PARITY``, ``UP_DROP`` and ``PARENT_OUT``). A read goes through a registered read tree, one
-register in each slice and one at the collector in the west column, on the counter read bus. Each
+``PARENT_PARITY``, ``UP_DROP`` and ``PARENT_OUT``). A read goes through a registered read tree on the counter read bus. The
+select is registered again in each slice, then the slice's read register takes the selected
+counter, and the collector in the west column takes the slice's value, so a read spends three
+``clk`` cycles from the select register to the collector. The select wire crosses up to 255 um,
+and with the read multiplexer and the carry add behind it one cycle would not hold both. Each
 counter register is clock gated through ``msr_clock_gate``, and the enable includes the synchronous
 reset, so a counter is cleared even if it has no event during the reset.
 
@@ -638,7 +643,7 @@ script measures each bus's routed length by layer, of which at least 80% must be
    * - counter read
      - 32 and select
      - slices to the west column
-     - one register per slice and at the collector
+     - the select and the read register in each slice, and the collector
      - M4, M5
    * - child link
      - 34 each way

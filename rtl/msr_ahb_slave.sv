@@ -3,8 +3,8 @@
 // The hclk side decodes each access, answers illegal ones and any access during a main reset with
 // ERROR, and passes legal ones to the clk side by a four-phase request and acknowledge handshake
 // whose data is held in registers without reset. On the clk side a table write waits for the west
-// scheduler, and a counter read selects one counter through the slices' read registers and the
-// collector register. The data phase ends once the acknowledge has come back.
+// scheduler, and a counter read selects one counter through the slices' select and read
+// registers and the collector register. The data phase ends once the acknowledge has come back.
 
 module msr_ahb_slave (
   // Fabric side
@@ -76,7 +76,7 @@ module msr_ahb_slave (
   logic write_acknowledge;
   logic read_acknowledge;
   logic read_start;
-  logic [2:0] read_stage;
+  logic [3:0] read_stage;
   logic [2:0] slice_select;
   logic [2:0] slice_select_q;
   logic [3:0] local_select;
@@ -254,13 +254,13 @@ module msr_ahb_slave (
   assign table_tag = held_index;
   assign table_entry = held_entry;
 
-  assign read_start = request_sync[1] & !read_acknowledge & (read_stage == 3'b000);
+  assign read_start = request_sync[1] & !read_acknowledge & (read_stage == 4'b0000);
 
   always_ff @(posedge clk) begin
     if (cross_reset_main) begin
       write_acknowledge <= 1'b0;
       read_acknowledge <= 1'b0;
-      read_stage <= 3'b000;
+      read_stage <= 4'b0000;
     end
     else begin
       if (table_accept) begin
@@ -269,13 +269,13 @@ module msr_ahb_slave (
       else if (!request_sync[0]) begin
         write_acknowledge <= 1'b0;
       end
-      if (read_stage[2]) begin
+      if (read_stage[3]) begin
         read_acknowledge <= 1'b1;
       end
       else if (!request_sync[1]) begin
         read_acknowledge <= 1'b0;
       end
-      read_stage <= {read_stage[1:0], read_start};
+      read_stage <= {read_stage[2:0], read_start};
     end
   end
 
@@ -319,7 +319,7 @@ module msr_ahb_slave (
     endcase
   end
 
-  assign collector_enable = read_stage[1];
+  assign collector_enable = read_stage[2];
 
   msr_clock_gate u_collector_gate (
     .clk         (clk),

@@ -22,6 +22,7 @@ module msr_counters #(
   logic [32*COUNT-1:0] count;
   logic [COUNT-1:0] carry;
   logic [COUNT-1:0] count_clk;
+  logic [SELECT_WIDTH-1:0] select_held;
   logic [31:0] selected;
   logic selected_carry;
 
@@ -62,11 +63,22 @@ module msr_counters #(
   end
 
   // Read select
+  // The select is registered in the slice, because the wire from the west column and the read
+  // multiplexer with its carry add do not fit in one cycle together.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_held <= '0;
+    end
+    else begin
+      select_held <= read_select;
+    end
+  end
+
   always_comb begin
     selected = '0;
     selected_carry = 1'b0;
     for (int n = 0; n < COUNT; n++) begin
-      if (read_select == SELECT_WIDTH'(n)) begin
+      if (select_held == SELECT_WIDTH'(n)) begin
         selected = count[32*n +: 32];
         selected_carry = carry[n];
       end
