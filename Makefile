@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/pins.mk
 include flow/bus_plan.mk
+include flow/stations.mk
 include flow/hold.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -190,7 +191,7 @@ include tests/clock_gates.mk
 
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := scan_sim check_clock_tree check_bus_layers slvt xcheck clock_gates check_views hold_report \
-  equivalence parity_drop
+  equivalence parity_drop check_stations check_pins check_global_route
 OWN_CHECK_VARS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
   SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def" \
   HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ROUTE_DIR)/msr_final.spef HOLD_SDC=constraints/msr_func.sdc \

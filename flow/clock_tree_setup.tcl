@@ -1,4 +1,4 @@
-# Before the clock tree: clock wire estimate and SRAM clock pins
+# Before the clock tree: clock wire estimate, SRAM clock pins and the structure of clk
 
 # The platform prices clock wire at 51 ohm/um, while the tree is routed on M5 and above (19 ohm/um on M5).
 set_wire_rc -clock -layer $::env(MSR_CLOCK_LAYER)
@@ -19,4 +19,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 if {![llength $::sram_clock_pins]} {
   error "no SRAM clock pin found"
+}
+
+# Clock structure
+if {$::env(MSR_CLOCK_STRUCTURE) eq "trunk"} {
+  source $::env(MSR_ROOT)/flow/clock_trunk.tcl
 }

@@ -11,11 +11,11 @@ PLACE_RESULTS = $(PLACE_DIR)/results/asap7/msr/base
 PLACE_CONFIG = $(MSR_ROOT)/flow/config.mk
 ROUTE_CONFIG = $(MSR_ROOT)/flow/route.mk
 CTS_SCRIPTS = $(MSR_ROOT)/flow/clock_tree_setup.tcl $(MSR_ROOT)/flow/clock_tree_repair.tcl \
-  $(MSR_ROOT)/flow/scan_restitch.tcl
+  $(MSR_ROOT)/flow/scan_restitch.tcl $(MSR_ROOT)/flow/clock_trunk.tcl
 ECO_SCRIPTS = $(MSR_ROOT)/flow/eco_shift_hold.tcl $(MSR_ROOT)/flow/eco_report.tcl
 FINAL_SCRIPTS = $(MSR_ROOT)/flow/final_setup.tcl
 PLACE_SCRIPTS = $(addprefix $(MSR_ROOT)/flow/,floorplan.tcl scan_swap.tcl slices.tcl pins.tcl macros.tcl \
-  regions.tcl pdn.tcl bus_nets.tcl bus_plan.csv scan_stitch.tcl) $(MSR_ROOT)/tools/bus_layers.tcl $(PLACE_CONFIG)
+  regions.tcl station_regions.tcl pdn.tcl bus_nets.tcl bus_plan.csv scan_stitch.tcl) $(MSR_ROOT)/tools/bus_layers.tcl $(PLACE_CONFIG)
 ROUTE_DIR ?= $(MSR_ROOT)/build/route
 
 # The netlist and SDC are copied in by hand and marked old, or every call would redo every stage
@@ -106,16 +106,23 @@ global_route: $(PLACE_DIR)/msr_global_route.def
 
 $(PLACE_RESULTS)/5_1_grt.odb: $(PLACE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) $(MSR_ROOT)/tools/bus_layers.tcl \
   $(MSR_ROOT)/flow/bus_nets.tcl $(MSR_ROOT)/flow/bus_plan.csv $(MSR_ROOT)/flow/global_route_setup.tcl
+	rm -f $(GLOBAL_ROUTE_REPORTS)
 	$(ORFS) do-5_1_grt
 
-# The last global route of the stage, after its repairs, must have no gcell edge over its derated
-# capacity
-GLOBAL_ROUTE_REPORT = $(PLACE_DIR)/reports/asap7/msr/base/congestion_post_recover_power.rpt
+# The whole route and each incremental route after a repair must end with no gcell edge over its
+# derated capacity. The router writes a congestion report only where it finds congestion, so
+# the old ones are deleted before the stage.
+GLOBAL_ROUTE_REPORTS = $(addprefix $(PLACE_DIR)/reports/asap7/msr/base/congestion,.rpt -5.rpt \
+  _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
+CHECK_GLOBAL_ROUTE = python3 $(MSR_ROOT)/scripts/check_global_route.py \
+  --log $(PLACE_DIR)/logs/asap7/msr/base/5_1_grt.log $(filter-out %-5.rpt,$(GLOBAL_ROUTE_REPORTS))
 
 check_global_route: $(PLACE_RESULTS)/5_1_grt.odb
-	python3 $(MSR_ROOT)/scripts/check_global_route.py $(GLOBAL_ROUTE_REPORT)
+	$(CHECK_GLOBAL_ROUTE)
 
+# The same check must fail on a final table with congestion and on a report with an edge over
 check_global_route_negative:
+	! python3 $(MSR_ROOT)/scripts/check_global_route.py --log $(MSR_ROOT)/tests/cases/global_route_congested.log
 	! python3 $(MSR_ROOT)/scripts/check_global_route.py $(MSR_ROOT)/tests/cases/congestion_overflow.rpt
 
 $(PLACE_DIR)/msr_global_route.def: $(PLACE_RESULTS)/5_1_grt.odb
@@ -125,7 +132,7 @@ $(PLACE_DIR)/msr_global_route.def: $(PLACE_RESULTS)/5_1_grt.odb
 route: $(PLACE_DIR)/msr_routed.def
 
 $(PLACE_RESULTS)/5_route.odb: $(PLACE_RESULTS)/5_1_grt.odb
-	python3 $(MSR_ROOT)/scripts/check_global_route.py $(GLOBAL_ROUTE_REPORT)
+	$(CHECK_GLOBAL_ROUTE)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(PLACE_DIR)/msr_routed.def: $(PLACE_RESULTS)/5_route.odb

@@ -2,9 +2,10 @@
 
 source [file join $::env(MSR_ROOT) tools bus_layers.tcl]
 
-# M6 holds no cell pins and no power, only the buses' long runs and the clock trunks. In the
-# densest part of the north band the routed layout of 1.0 had 58% of the M6 track length in wire
-# and one via landing for every 0.05 um2 on M6, which takes about 12% of its tracks. The
-# stock quarter takes three of the eight or nine tracks that an M6 gcell edge holds, so M6 is
-# derated by one track instead.
-set_global_routing_layer_adjustment M6 0.10
+# The stock derating of a quarter stands for what detailed routing cannot use of a layer, the
+# cells' pins and the power grid. M6 and M7 hold no pins and no power straps (the grid's stacks
+# of one column take 0.2% of them), only the buses, the clock trunks and the vias between them,
+# so they are not derated. With the quarter, which takes three of the eight or nine tracks of
+# an M6 gcell edge, the buses overflowed M6 in the egress bands while detailed routing still
+# found room for them.
+set_global_routing_layer_adjustment M6-M7 0.0

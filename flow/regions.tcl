@@ -31,3 +31,5 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   utl::report "Lane $lane: [llength [$group getInsts]] cells fenced into its channels"
 }
+
+source [file join [file dirname [info script]] station_regions.tcl]

@@ -5,7 +5,9 @@ set root [file dirname $script_dir]
 source [file join $root flow bus_nets.tcl]
 source [file join $root flow slices.tcl]
 source [file join $script_dir bus_route.tcl]
+source [file join $script_dir station_places.tcl]
 set stations_file [file join $root flow bus_stations.csv]
+set parts_file [file join $root flow station_parts.csv]
 
 # Wire pieces of each bus are kept for the picture
 array set ::bus_pieces {}
@@ -19,6 +21,7 @@ if {[catch {
   }
   read_def $::env(MSR_DEF)
   lassign [measure_buses $::bus_plan_file $stations_file] plan hops
+  set parts [read_station_parts $parts_file]
 } message]} {
   puts "bus_stations: $message"
   exit 1
@@ -32,74 +35,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layers [routing_layers]
 
-set banks [macros_of fakeram7_256x32]
-set ::middle_bottom [tcl::mathfunc::min {*}[lmap bank $banks {microns [[$bank getBBox] yMin]}]]
-set ::middle_top [tcl::mathfunc::max {*}[lmap bank $banks {microns [[$bank getBBox] yMax]}]]
-
-# Centre and extent of every station group
-proc centre {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-set places [dict create]
-dict for {key members} $::station_group {
-  dict for {object group} $members {
-    lassign [centre $object] x y
-    dict lappend places [list $key $group] [list $x $y]
-  }
-}
-
-# The extent is taken over the middle 90% of the cells in each direction, so that a few cells
-# placed away from the rest show in the centre but do not stretch the extent.
-proc place_of {station group} {
-  set points [dict get $::places [list [station_key $station] $group]]
-  set xs [lsort -real [lmap point $points {lindex $point 0}]]
-  set ys [lsort -real [lmap point $points {lindex $point 1}]]
-  set count [llength $points]
-  set x [expr {[tcl::mathop::+ {*}$xs] / $count / $::dbu}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / $count / $::dbu}]
-  set low [expr {int(0.05 * ($count - 1) + 0.5)}]
-  set high [expr {int(0.95 * ($count - 1) + 0.5)}]
-  set width [expr {([lindex $xs $high] - [lindex $xs $low]) / $::dbu}]
-  set height [expr {([lindex $ys $high] - [lindex $ys $low]) / $::dbu}]
-  return [list $count $x $y $width $height]
-}
-
-# Part of the floorplan that holds a point, the middle band being the height of the table banks
-proc floorplan_part {x y} {
-  lassign [core_box] llx
-  if {$x < $llx + $::west_column_width} {
-    return "west column"
-  }
-  set lane 3
-  for {set candidate 0} {$candidate < 4} {incr candidate} {
-    if {$x < [lindex [slice_span $candidate] 1]} {
-      set lane $candidate
-      break
-    }
-  }
-  if {$y > $::middle_top} {
-    return "slice $lane, north"
-  } elseif {$y < $::middle_bottom} {
-    return "slice $lane, south"
-  }
-  return "slice $lane, middle"
-}
-
-# Part of the floorplan that the specification gives each station, from its label
-proc planned_part {group} {
-  if {[regexp {^lane (\d) } $group -> lane]} {
-    return "slice $lane, middle"
-  } elseif {[regexp {^egress queue (\d+)} $group -> child]} {
-    return [format "slice %d, %s" [expr {($child % 8) / 2}] [expr {$child < 8 ? "north" : "south"}]]
-  } elseif {[regexp {^counters (\d) } $group -> slice]} {
-    return [expr {$slice == 4 ? "west column" : "slice $slice"}]
-  } elseif {[regexp {pins$} $group]} {
-    return "pins"
-  }
-  return "west column"
-}
+station_places
 
 proc share_of {lengths pair} {
   set total 0.0
@@ -186,8 +122,12 @@ dict for {name entry} $plan {
       foreach group $groups {
         lassign [place_of $station $group] count x y width height
         set part [expr {[dict get $station port] ? "pins" : [floorplan_part $x $y]}]
-        set planned [planned_part $group]
-        if {[string first $planned $part] != 0} {
+        if {![dict exists $parts $group]} {
+          puts "bus_stations: $parts_file plans no part for $group"
+          exit 1
+        }
+        set planned [dict get $parts $group]
+        if {![in_part $part $planned]} {
           set part "**$part**"
           lappend ::misplaced($name) $group
         }

@@ -1,0 +1,83 @@
+# Station places in the layout and the parts of the floorplan planned for them
+# Needs flow/slices.tcl and scripts/bus_route.tcl, and index_stations run on a layout.
+
+# The plan names each station by its label, as the station tables print it. A part is the west
+# column, a slice, or pins; a band (north, middle or south) narrows a slice.
+proc read_station_parts {file} {
+  set parts [dict create]
+  foreach row [read_csv $file {station part band}] {
+    lassign $row station part band
+    set slice [regexp {^slice [0-3]$} $part]
+    if {!($slice || $part in {{west column} pins}) || $band ni {{} north middle south} || ($band ne "" && !$slice)} {
+      error "$file: $station is planned in '$part' '$band', which is no part of the floorplan"
+    }
+    if {[dict exists $parts $station]} {
+      error "$file lists $station twice"
+    }
+    dict set parts $station [expr {$band eq "" ? $part : "$part, $band"}]
+  }
+  if {[dict size $parts] == 0} {
+    error "$file lists no station"
+  }
+  return $parts
+}
+
+proc in_part {actual planned} {
+  return [expr {$actual eq $planned || [string first "$planned, " $actual] == 0}]
+}
+
+# Centre and extent of every station group
+proc station_places {} {
+  set ::places [dict create]
+  dict for {key members} $::station_group {
+    dict for {object group} $members {
+      set box [$object getBBox]
+      dict lappend ::places [list $key $group] \
+        [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  set banks [macros_of fakeram7_256x32]
+  if {[llength $banks] == 0} {
+    error "the layout has no table banks"
+  }
+  set ::middle_bottom [tcl::mathfunc::min {*}[lmap bank $banks {microns [[$bank getBBox] yMin]}]]
+  set ::middle_top [tcl::mathfunc::max {*}[lmap bank $banks {microns [[$bank getBBox] yMax]}]]
+}
+
+# The extent is taken over the middle 90% of the cells in each direction, so that a few cells
+# placed away from the rest show in the centre but do not stretch the extent.
+proc place_of {station group} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points [dict get $::places [list [station_key $station] $group]]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set count [llength $points]
+  set x [expr {[tcl::mathop::+ {*}$xs] / $count / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / $count / $dbu}]
+  set low [expr {int(0.05 * ($count - 1) + 0.5)}]
+  set high [expr {int(0.95 * ($count - 1) + 0.5)}]
+  set width [expr {([lindex $xs $high] - [lindex $xs $low]) / $dbu}]
+  set height [expr {([lindex $ys $high] - [lindex $ys $low]) / $dbu}]
+  return [list $count $x $y $width $height]
+}
+
+# Part of the floorplan that holds a point, the middle band being the height of the table banks
+proc floorplan_part {x y} {
+  lassign [core_box] llx
+  if {$x < $llx + $::west_column_width} {
+    return "west column"
+  }
+  set lane 3
+  for {set candidate 0} {$candidate < 4} {incr candidate} {
+    if {$x < [lindex [slice_span $candidate] 1]} {
+      set lane $candidate
+      break
+    }
+  }
+  if {$y > $::middle_top} {
+    return "slice $lane, north"
+  } elseif {$y < $::middle_bottom} {
+    return "slice $lane, south"
+  }
+  return "slice $lane, middle"
+}
