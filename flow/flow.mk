@@ -122,7 +122,7 @@ check_global_route: $(PLACE_RESULTS)/5_1_grt.odb
 
 # The same check must fail on a final table with congestion and on a report with an edge over
 check_global_route_negative:
-	! python3 $(MSR_ROOT)/scripts/check_global_route.py --log $(MSR_ROOT)/tests/cases/global_route_congested.log
+	! python3 $(MSR_ROOT)/scripts/check_global_route.py --log $(MSR_ROOT)/tests/cases/global_route_congested.txt
 	! python3 $(MSR_ROOT)/scripts/check_global_route.py $(MSR_ROOT)/tests/cases/congestion_overflow.rpt
 
 $(PLACE_DIR)/msr_global_route.def: $(PLACE_RESULTS)/5_1_grt.odb
