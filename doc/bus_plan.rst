@@ -59,7 +59,7 @@ Buses
      - select 4, data 5 x 32
      - counter select register, west column
      - collector register, west column
-     - slice read register, collector
+     - slice select register, slice read register, collector
      - M4/M5
    * - ``child_link``
      - 16 x 34 each way
@@ -139,8 +139,12 @@ places each station.
      - ``u_ahb_slave.counter_select[3:0]``
      - west column
    * -
+     - slice select register
+     - ``u_counters[S].u_core.select_held[3:0]``, S from 0 to 4 (4 is the west column)
+     - slice S
+   * -
      - slice read register
-     - ``u_counters[S].u_core.read_data[31:0]``, S from 0 to 4 (4 is the west column)
+     - ``u_counters[S].u_core.read_data[31:0]``
      - slice S
    * -
      - collector
@@ -155,6 +159,95 @@ places each station.
      - ``u_egress[i].child_out_data[31:0]`` and ``filled[0]`` (the output valid), and the queue's
        state registers from ``child_out_ready``
      - north or south band, beside the child's pins
+
+
+Station places
+--------------
+
+Every station keeps the part of the floorplan that the specification gives it. We checked each
+planned part against the cycle: a segment must fit 1.0 ns at SS with OCV, of which the launch and
+capture registers and the 30 ps of uncertainty take about 130 ps, and buffered wire costs about
+150 ps per 300 um on M6/M7 and about 200 ps on M4/M5. The table gives the longest segment ending
+at each kind of station, centre to centre, in the routed layout of release 1.2 (station tables
+below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 38 14 14
+
+   * - Station
+     - Planned part
+     - Why there
+     - Longest segment (um)
+     - Cycle
+   * - lane result register
+     - slice L, middle
+     - beside the lane's banks and central to the sixteen queues it feeds
+     - 248 (lane 3 to egress queue 0)
+     - edge 4, child to child
+   * - egress queue, output register
+     - slice of child i, north or south
+     - under its child's pins, which the port budget keeps close
+     - 248 (from lane 3)
+     - edge 4, then the port
+   * - dispatch register
+     - west column
+     - behind the receive buffer, one register from the parent pins
+     - 245 (to lane 3)
+     - edge 4, parent to child
+   * - up station, merge queue
+     - west column
+     - the up station takes the whole crossing, so the merge queue sees only short wires
+     - 242 (lane 3 to up station 3)
+     - edge 4, child to parent
+   * - write register
+     - west column
+     - beside the AHB crossing and the scheduler that issues writes
+     - 237 (to lane 3)
+     - no port path
+   * - counter select register, collector
+     - west column
+     - beside the AHB crossing
+     - 254 (counters 3 read register to the collector)
+     - no port path
+   * - counters k select and read register
+     - slice k
+     - with the counters of slice k, whose increments come from its lane and queues
+     - 242 (select register to counters 3)
+     - no port path
+
+Every segment fits one cycle as wire. The counter read did not: its select crossed up to 255 um
+on M4/M5 and then took the read multiplexer and the 24-bit carry add of the read port, about
+580 ps of logic, and with the counters held in their slices it missed the cycle at placement by 49
+to 88 ps (run record "Bus stations held to their planned parts"). Each slice therefore registers
+the select again (``select_held``), and a counter read takes one more cycle, on no port path.
+
+The parts are kept as data in ``flow/station_parts.csv``, one line for each station as the tables
+name it. The station tables and ``make check_stations`` read it. The flow holds the stations with
+exclusive placement regions (``flow/station_regions.tcl``), which find their cells by module
+path:
+
+* The parent link's logic (``u_parent_rx``, ``u_parent_tx``), with the dispatch and write
+  registers, the up stations and the merge queue, sits in the west column beside the banks and
+  20 rows beyond, where its buffers and pins are. The long buses between it and the lanes then run
+  over the banks, where M6 is nearly free, and not through the egress bands.
+* The AHB slave, the fabric reset synchronizer and counters 4 take the rest of the column, north
+  and south of it.
+* The counters of slice k sit in two boxes 12.96 um wide at the middle of the slice, one in each
+  band, between the egress queues of its children. Without them the placer drew the counters of
+  every slice toward the collector, and that pile pushed egress queues 0, 1, 3 and 9 east.
+* The west column regions start 2.16 um east of the parent buffers' halo, so that the port buffers
+  of the west pins, which belong to no module, stay beside their pins. The egress queues and the
+  repeaters of every bus have no region, so the bands stay free for the repeaters.
+
+Every region is exclusive, like the lane channels, and none overlaps another. ``make
+check_stations`` fails when the centre of a station lies outside its planned part, when the plan
+names a station that the layout lacks or lacks one that it has, when a pattern matches nothing and
+when a file cannot be read. It runs on ``STATIONS_DEF`` (the routed ``msr_final.def`` by default),
+and ``make place`` runs it on the global placement, so CI checks the places by location. ``make
+check_stations_negative`` shows it failing with egress queue 1 planned in slice 3
+(``tests/cases/station_parts_wrong.csv``), with a collector pattern that matches nothing and
+without a layout.
 
 
 Latency by bus
@@ -224,8 +317,8 @@ A copy that finds its egress queue empty goes straight into the output register 
 write, which is why the lane result bus and the child link out take one cycle each. The table write
 and counter read buses lie on no path between ports. A table write takes two cycles from the write
 register to the banks (one to the lane write register and one to the bank in the grant cycle), and
-a counter read takes one cycle from the select register to the slice read registers and one more
-from there to the collector.
+a counter read takes one cycle from the select register to the slice select registers, one to the
+slice read registers and one more from there to the collector.
 
 Each path keeps at least one spare cycle (4, 1 and 1), so one station can still be added to any of
 the long buses. The planned latency then grows by one, and this table, the specification and the
@@ -320,8 +413,8 @@ Stations in the layout
 The tables give each station's place in the routed layout and the length of every segment. A
 station's centre is the mean of its cells, and its extent covers the middle 90% of them in each
 direction, so that a few cells placed far from the rest move the centre but leave the extent. The
-last two columns give the part of the floorplan that the specification plans for the station and
-the part that holds its centre in the layout, in bold where the two differ. The outline runs from west (x = 0) to east, with the west column below about x = 32 um and the four
+last two columns give the planned part from ``flow/station_parts.csv`` and the part that holds
+the station's centre in the layout, in bold where the two differ. The outline runs from west (x = 0) to east, with the west column below about x = 32 um and the four
 lane slices of about 70 um after it. The table banks fill the middle band from about y = 32 um to
 y = 74 um, with the north band above it and the south band below.
 
@@ -374,8 +467,9 @@ What is not checked
 * Wire behind the first logic gate of a load is not counted. Where the placer puts that gate near
   the launching station, part of the long wire escapes the measure. Output pins are the exception
   named above.
-* Stations are found by name and their places are measured, but nothing holds them to the places
-  that the specification gives them. Only the lane channel logic sits in placement regions.
+* The station check judges a station by the centre of its cells and the part by slice and band,
+  so a few cells far from the rest pass unseen, and so does an egress queue in the wrong half of
+  its band (for example not under its own child's pins).
 * The latency run checks the register count on the RTL only. The routed netlist is simulated by
   the sign-off bench runs, not by ``make bus_plan``.
 * The specification's target applies to each bus as a whole. The shares of single segments are

@@ -237,3 +237,153 @@ finding.
      - minor
      - A source drives known bits 11:0 while valid is high.
      - assertion in the testbench of 1.1
+
+
+Review of release 1.2
+---------------------
+
+The change of release 1.2 (the drop of 1.1 in the RTL, the parent ready rule at 63 words, the
+stations held to their parts, the clock structure) was reviewed before layout by a reviewer given
+only the specification, the bus plan and the text of the change. Findings S1 to S22 come from that
+review, numbered as the reviewer gave them. Several cases hold, and they are listed as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 9 25 18
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A west column region holding only the stations would push every other west column cell out
+       of the column (receive and transmit sides, AHB slave, counters 4, reset synchronizer), and
+       the write register, dispatch register and collector with them.
+     - high
+     - Every west column unit is a member of one of two regions: the parent link's logic beside
+       the banks, the AHB slave, fabric reset and counters 4 north and south of it.
+     - ``make check_stations`` on the global placement (CI) and on the routed layout: 119 of 119
+   * - S2
+     - Counter regions across a whole slice would overlap the lane channels and any egress
+       regions, leaving the counters no legal site.
+     - high
+     - Two boxes at the middle of each slice, one in each band, that overlap no other region. The
+       egress queues have no region.
+     - ``make place``; ``make check_stations``
+   * - S3
+     - Repeaters, hold buffers and clock buffers join no region and must find room outside all of
+       them; large exclusive boxes squeeze them into narrow strips.
+     - medium-high
+     - Confirmed by the first fenced runs (wire estimate +47%, setup -88 ps at placement). The
+       regions were cut back to the west column and the slice counters, and the bands stay free.
+     - run record "Bus stations held to their planned parts"; sign-off slack of the release run
+   * - S4
+     - Port enable gates and port buffers at the child pins could be pushed away by regions in
+       the bands.
+     - medium
+     - Holds with the final regions: the bands near the pins have no region.
+     - sign-off slack (port budgets) of the release run
+   * - S5
+     - A part given by slice and band does not see an egress queue in the wrong half of its band,
+       away from its child's pins.
+     - low-medium
+     - Listed as a limit of the station check (bus plan, What is not checked).
+     - none
+   * - S6
+     - A west column bound of "x < 32" names no coordinate system; the counter select register sat
+       at 33.9 um in die and 31.7 um in core coordinates.
+     - low-medium
+     - The regions and the check take the slice geometry from the same script
+       (``flow/slices.tcl``) in the database's coordinates.
+     - ``make check_stations_negative``
+   * - S7
+     - Lane 3's result to a west column up station in one cycle at SS (about 250 to 290 um).
+     - none, holds
+     - The reviewer's estimate leaves over 400 ps; the routed segment is 242 um centre to centre.
+     - sign-off slack of the release run; bus plan, Station places
+   * - S8
+     - The path from the parent data pins through the parity to the ready register is the tight
+       one (45 to 125 ps estimated), and an early west column clock takes from it.
+     - medium
+     - Confirmed: +3.8 ps at the tree stage. Repair now keeps a setup margin of 20 ps.
+     - sign-off slack of the release run
+   * - S9
+     - "The buffer will hold" was not defined; counted before the input register's write lands,
+       the rule could let the buffer overflow.
+     - low
+     - The specification defines it as after the edge, with the write and the read at that edge,
+       which is what the RTL counts.
+     - ``test=parity_drop`` (exact rule at 63 words)
+   * - S10
+     - An invalid slot 1 carrying data of good parity must not count as a good slot at the port.
+     - low-medium
+     - Holds: the ready logic and the buffer write use the same term, gated by the slot-1 valid.
+     - ``test=parity_drop`` (single events with slot 1 data of either parity, and at 63 words
+       with all-zero slot 1 data)
+   * - S11
+     - At 64 words the count must tell full from empty, and an address read is written again one
+       edge later.
+     - low
+     - Holds: the count has 7 bits and the buffer model holds its read data; the buffer's view is
+       typical only.
+     - ``test=parity_drop``, ``test=backpressure``
+   * - S12
+     - A table write and a counter read in the same cycle as a parent word with two bad slots.
+     - none, holds
+     - AHB-Lite serializes the two accesses; the word is dropped and ready stays high.
+     - ``test=parity_drop`` (bad words around a table write)
+   * - S13
+     - An ``rst_n`` pulse with no ``clk`` edge inside it would let one transfer in while the logic
+       is cleared.
+     - none, holds
+     - The interface requires each reset to stay low for at least four cycles of its clock.
+     - none
+   * - S14
+     - Reset of either domain in mid-traffic, with a bad word in the input register.
+     - none, holds
+     - The word is dropped at the next edge and its count cleared with the counters.
+     - ``test=main_reset``, ``test=fabric_reset``
+   * - S15
+     - A trunk from the southwest corner reaches the far taps about 115 ps after the near ones.
+     - medium-high
+     - The trunk balances its taps (within 9 ps) but its gated branches came out 23 to 33 ps later
+       than the tree builder's tree, which is kept.
+     - run record "Clock structure of clk"
+   * - S16
+     - The delay chain on ``hclk`` is matched to the builder's insertion, not to a trunk's west
+       tap.
+     - medium
+     - Does not arise: the builder's tree is kept.
+     - sign-off slack in shift mode
+   * - S17
+     - Hold at the border of the west column and slice 0, and scan hops between taps.
+     - low-medium
+     - Repaired as before; the release run gives the figures.
+     - sign-off hold in both modes; ``make hold_report``
+   * - S18
+     - SRAM clock pins and the two clock pins of a register file under a new structure.
+     - low-medium
+     - Unchanged: the SRAM clock pins hang on the register tree as in 1.0.
+     - ``make check_clock_tree`` (SRAM pins listed)
+   * - S19
+     - Clock gate enables under a trunk, and a gate and its flops on different taps.
+     - low
+     - Does not arise with the builder's tree.
+     - sign-off slack
+   * - S20
+     - The specification's clock tree section and the release's clock structure differ.
+     - low
+     - The kept structure is the builder's tree; the trunk stays selectable and is recorded.
+     - run record "Clock structure of clk"
+   * - S21
+     - Counter select and read paths across the slice after the regions (about 500 to 575 ps).
+     - low
+     - Confirmed at placement as a miss of 49 to 88 ps on the select path. The select is now
+       registered in each slice (one more cycle on a counter read).
+     - ``test=counters``, ``test=errors``; sign-off slack
+   * - S22
+     - Room in the west column for the new members.
+     - none, holds
+     - The parent link's region is 54% full and the rest of the column 22%.
+     - floorplan step's region report

@@ -43,3 +43,17 @@ release-1-1,2026-12-21,e263b70,sign-off (1.0 and 1.1),14.8,0.0,12.5,0,0,9892.3,5
 release-1-1-bars,2026-12-21,e263b70,sign-off (1.1),14.8,0.0,12.5,0,0,9892.3,59554,"signoff run signoff/msr_parity.toml --release on the release build: SIGNOFF PASS, 30 passed, record 21 of 21"
 ci-e263b70,2026-12-21,e263b70,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 16m44s, beside the release run"
 parent-ready-1-2,2026-12-22,7d6707b,simulation,,,,,,,,"test=parity_drop on the 1.2 RTL passes; with the 1.1 ready rule put back it fails with 93 mismatches"
+stations-base-a,2026-12-22,7d6707b,detailed placement,0.03,0.0,-11.3,0.096,,9576.2,59486,"no station fences, netlist MD5 61abb34c: 15 of 114 stations outside their planned parts at global placement"
+stations-fenced-a,2026-12-22,7d6707b,detailed placement,-49.2,-235.6,-11.3,0.096,,9649.9,60382,"station fences, netlist MD5 61abb34c: every station in its part; counter select to counters 3 read register -49.2 ps"
+stations-north-counters,2026-12-22,575bbb1,detailed placement,-158.5,-9576.2,-11.6,0.097,,9663.4,60809,"counters in one north strip beside the banks: lane results into the north queues fail, rejected"
+stations-base-b,2026-12-22,575bbb1,detailed placement,-22.7,-22.7,-11.6,0.097,,9604.1,59936,"no station fences, netlist MD5 f7bc336c: 14 of 114 stations outside their planned parts at global placement"
+stations,2026-12-22,575bbb1,detailed placement,-87.7,-2400.5,-9.7,0.096,,9663.6,60735,"station fences, netlist MD5 f7bc336c: every station in its part; counter read -87.7 ps, lane bank address -84.7 ps, wire estimate +47%"
+clock-builder,2026-12-22,575bbb1,clock tree,6.6,0.0,15.0,,,,,"1.2 placement of 01:18, tree builder's own tree of clk: SS 310.3 ps max, 42.6 ps skew (placement wire estimate, SRAM pins included); 2406 hold buffers after the tree"
+clock-trunk,2026-12-22,575bbb1,clock tree,3.6,0.0,15.0,,,,,"same placement, flow/clock_trunk.tcl (MSR_CLOCK_STRUCTURE=trunk): SS 336.7 ps max, 49.3 ps skew; 2879 hold buffers after the tree; builder kept as default"
+grt-1-0-release,2026-12-21,e1baab5,global route,,,,5585,,,,"release layout of 1.0, stock derating of a quarter on M2 to M7: 6285 tracks over on 5585 gcell edges after the repairs, nearly all M6 in the egress bands"
+grt-m6-one-track,2026-12-22,aa36cfe,global route,,,,1876,,,,"trial global route on the 1.2 placement without station regions, M6 derated 0.10 (one track of eight or nine)"
+grt-stations,2026-12-22,fc84f3f,global route,,,,1754,,,,"station regions (west column, slice counters), M6 at 0.10, after the repairs"
+grt-west-stations,2026-12-22,fc84f3f,global route,,,,1540,,,,"west column stations at the height of the banks"
+grt-signals-m5,2026-12-22,fc84f3f,global route,,,,872,,,,"other signals kept to M2 to M5"
+grt-m6-open,2026-12-22,fc84f3f,global route,,,,2,,,,"M6 not derated, every signal on M2 to M7"
+grt-m6-m7-open,2026-12-22,fc84f3f,detailed route,44.8,0.0,10.1,0,0,,,"parent link logic beside the banks, M6 and M7 not derated: no congestion after any route; detailed route clean at its fifth pass; sign-off slack run setup +44.8 ps SS, hold +10.1 ps"
