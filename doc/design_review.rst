@@ -182,7 +182,8 @@ finding.
        and the ready register.
      - ``test=parity_drop`` (ready checked edge by edge against the exact rule at 63 words). It
        passes on the 1.2 RTL, with 162 words with no good slot and 170 good ones taken at 63
-       words, and fails on the 1.1 RTL with 93 mismatches.
+       words, and fails on the 1.1 RTL with 93 mismatches. ``test=table_write`` ends with the
+       same check, so that a run that counts at a release covers the rule.
    * - E2
      - "Good events are routed exactly as in 1.0" gave a checker no reference: with a bad event
        taken ahead of a good one, grants, egress order and dispatch phase all differ from a 1.0

@@ -57,3 +57,4 @@ grt-west-stations,2026-12-22,fc84f3f,global route,,,,1540,,,,"west column statio
 grt-signals-m5,2026-12-22,fc84f3f,global route,,,,872,,,,"other signals kept to M2 to M5"
 grt-m6-open,2026-12-22,fc84f3f,global route,,,,2,,,,"M6 not derated, every signal on M2 to M7"
 grt-m6-m7-open,2026-12-22,fc84f3f,detailed route,44.8,0.0,10.1,0,0,,,"parent link logic beside the banks, M6 and M7 not derated: no congestion after any route; detailed route clean at its fifth pass; sign-off slack run setup +44.8 ps SS, hold +10.1 ps"
+mutants-1-2,2026-12-22,fc84f3f,mutants and coverage,,,,,,,,"signoff --only mutants,coverage on the 1.2 RTL: draw 1 30/30 and 20/20, draw 2 (--seed 2) 28/30 and 20/20 (survivors 24 and 25 as on 1.0, reasoned invisible at the ports), lines 99.8%, branches 99.4%"

@@ -1608,6 +1608,13 @@ module msr_tb;
     if (lost < 3.5 || lost > 4.5)
       mismatch($sformatf("%0.1f lookups lost per table write, expected 4", lost));
     traffic_on = 0;
+
+    // receive buffer at its limit, with words of bad events taken there
+    // The drop run checks the same, but only this run's result counts at a release.
+    clear_settings();
+    wait_quiet(30);
+    logging = 1;
+    check_parent_limit(single, spare[0], make_entry(16'h0001, 1'b0, '0, 1'b0));
   endtask
 
   // Up merge
