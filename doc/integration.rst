@@ -197,8 +197,8 @@ From release 1.0 to 1.1
 -----------------------
 
 Release 1.1 changes the function only. The outline, the pins and their order, the abstract, the
-power grid, the clock tree and the scan chains are those of 1.0, and the views of 1.1
-(``make parity_views``) are checked against 1.0's pin by pin (``make parity_views_unchanged``).
+power grid, the clock tree and the scan chains are those of 1.0, and the views of 1.1 (built at
+commit e263b70 by ``make parity_views``) were checked against 1.0's pin by pin.
 
 An event whose payload parity is bad (the exclusive OR of bits 11:0 is 1) is now taken, counted and
 dropped at its port. It is never looked up, makes no copy, and is not counted anywhere but in the
@@ -247,8 +247,13 @@ ready high, where 1.1 held it low for one cycle. A word with a good slot still h
 that cycle. The exact rule is in the interface document, section Link transfers. The block reads
 the parity of the word at its pins for this. The parent link's budget of 550 ps is unchanged.
 
+A counter read takes one more ``clk`` cycle inside the block, because each slice now registers
+the counter select. An AHB-Lite read of a counter may therefore see one more wait state, well
+within the 16 that the interface allows.
+
 The outline, the pins, their layers and their order are those of 1.0, and the pins of the 1.2
-layout are checked against a table of 1.0's pins generated from its routed layout. The placement,
+layout and abstract are checked against a table of 1.0's pins generated from its routed layout
+(``make check_pins``), so nothing changes at the pins. The placement,
 the clock tree and the scan chains are built anew, so the chain file and the Liberty views of 1.2
 replace those of 1.1. What the Liberty views of 1.2 model, and what they leave out, is given under
 Limits of the views.
