@@ -58,3 +58,6 @@ grt-signals-m5,2026-12-22,fc84f3f,global route,,,,872,,,,"other signals kept to 
 grt-m6-open,2026-12-22,fc84f3f,global route,,,,2,,,,"M6 not derated, every signal on M2 to M7"
 grt-m6-m7-open,2026-12-22,fc84f3f,detailed route,44.8,0.0,10.1,0,0,,,"parent link logic beside the banks, M6 and M7 not derated: no congestion after any route; detailed route clean at its fifth pass; sign-off slack run setup +44.8 ps SS, hold +10.1 ps"
 mutants-1-2,2026-12-22,fc84f3f,mutants and coverage,,,,,,,,"signoff --only mutants,coverage on the 1.2 RTL: draw 1 30/30 and 20/20, draw 2 (--seed 2) 28/30 and 20/20 (survivors 24 and 25 as on 1.0, reasoned invisible at the ports), lines 99.8%, branches 99.4%"
+release-1-2,2026-12-22,63810b4,sign-off (1.2),44.8,0.0,10.1,0,0,10087.3,60767,"make signoff from a clean checkout: SIGNOFF PASS msr (28 passed), every own check passed; 40 minutes at eight threads; routed DEF MD5 6f0e5959"
+release-1-2-bars,2026-12-22,63810b4,sign-off (1.2),44.8,0.0,10.1,0,0,10087.3,60767,"signoff run signoff/msr.toml --release on the release build: SIGNOFF PASS, 29 passed, record 21 of 21"
+ci-63810b4,2026-12-22,63810b4,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 24m33s, beside two release runs"

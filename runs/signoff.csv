@@ -5,19 +5,19 @@ msr,bench_child_to_parent_cycles,9
 msr,bench_lookups_lost_per_write,4
 msr,bench_lookups_per_cycle,4
 msr,bench_parent_to_child_cycles,9
-msr,cell_area_um2,9867.06
+msr,cell_area_um2,10087.3
 msr,core_area_um2,31969.3
 msr,die_area_um2,33772.5
 msr,excepted_endpoints,32767
 msr,exceptions,19
-msr,hold_slack_ns,0.012407
+msr,hold_slack_ns,0.010113
 msr,max_delays_ns,16
 msr,period_ns,1
-msr,power_mw,127.878
-msr,setup_slack_ns,0.037068
-msr,synth_cells,49617
-msr,timed_endpoints,55864
-msr,wire_length_um,546020
+msr,power_mw,128.513
+msr,setup_slack_ns,0.044844
+msr,synth_cells,49379
+msr,timed_endpoints,55940
+msr,wire_length_um,598443
 msr_parity,bench_child_events_per_cycle,1
 msr_parity,bench_child_to_child_cycles,5
 msr_parity,bench_child_to_parent_cycles,9
