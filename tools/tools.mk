@@ -45,3 +45,11 @@ export PRE_GLOBAL_PLACE_TCL = $(CURDIR)/tools/bus_layers.tcl
 export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
   BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -max_skew 60 -max_slew 55
+
+# Lines of the router's logs that carry no finding (file reads, its header and two notes), and
+# the warning on Liberty groups that every timing run of the views prints
+ROUTER_LOG_NOISE = ^read \|^generated-by\|ORD-0030\|LPN-0068
+ROUTER_KNOWN_WARNINGS = STA-1122
+
+# Synthesis log line with the cell count and the estimated slack
+SYNTHESIS_SUMMARY = FLOW-040
