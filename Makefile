@@ -60,7 +60,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTHESIZED_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTHESIZE) $(EGRESS_DEPTH) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@grep -h "$(SYNTHESIS_SUMMARY)" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/msr.summary.txt
 
 # Equivalence of the last netlist with the RTL
