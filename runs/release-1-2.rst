@@ -12,7 +12,8 @@ The routed DEF (MD5 6f0e59599f032e578b1b9e8efc00e332) is byte for byte the one t
 checkout of edb7ecc built 25 minutes earlier, and the one from which the station tables of the
 bus plan and the layout pictures were written. ``signoff run signoff/msr.toml --release`` on that
 build then gave ``SIGNOFF PASS msr: 29 passed`` with ``record 21 of 21``, in 28 minutes. CI (``.ci/run``) passed on a clean clone of 63810b4 in 24 minutes
-33 seconds, beside the two release runs.
+33 seconds, beside the two release runs, and
+on one of f15969b (documents only after 63810b4) in 22 minutes 57 seconds.
 
 .. list-table::
    :header-rows: 1

@@ -61,3 +61,4 @@ mutants-1-2,2026-12-22,fc84f3f,mutants and coverage,,,,,,,,"signoff --only mutan
 release-1-2,2026-12-22,63810b4,sign-off (1.2),44.8,0.0,10.1,0,0,10087.3,60767,"make signoff from a clean checkout: SIGNOFF PASS msr (28 passed), every own check passed; 40 minutes at eight threads; routed DEF MD5 6f0e5959"
 release-1-2-bars,2026-12-22,63810b4,sign-off (1.2),44.8,0.0,10.1,0,0,10087.3,60767,"signoff run signoff/msr.toml --release on the release build: SIGNOFF PASS, 29 passed, record 21 of 21"
 ci-63810b4,2026-12-22,63810b4,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 24m33s, beside two release runs"
+ci-f15969b,2026-12-22,f15969b,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 22m57s, sign-off bench check 770 s of it"
