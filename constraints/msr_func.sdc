@@ -1,7 +1,15 @@
 # Cormorant-MSR, functional mode (ps, fF)
 
 # Main clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The layout is closed at the speed grade's 1.1 GHz (909 ps). Sign-off at the specification's
+# 1.0 GHz limits reads this file with MSR_CLK_PERIOD set to 1000. Every bound below that is one
+# period of clk follows it.
+if {[info exists ::env(MSR_CLK_PERIOD)]} {
+    set clk_period $::env(MSR_CLK_PERIOD)
+} else {
+    set clk_period 909
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -69,7 +77,7 @@ set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 # hold check is cut.
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Resets
@@ -77,7 +85,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # reset synchronizer. It is bounded by one period of clk and hold is cut. Clear arcs are timed,
 # so the bound carries on through those flops to all that they gate.
 set ::sta_preset_clear_arcs_enabled 1
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The AHB-Lite master releases hresetn after a rising hclk edge, as it drives its other signals.
@@ -94,7 +102,7 @@ set_input_delay {*}$fabric_arrival -min 0 [get_ports hresetn]
 # in which the output delay counts, so it gets what a clocked output of the same port gets.
 # The hresetn path also counts its input delay, so its bound is one period plus that delay.
 set main_enable_pins [get_pins -of_objects [get_cells u_main_reset.port_enable*] -filter "direction == output"]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -through $main_enable_pins \
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -through $main_enable_pins \
     -to [get_ports {child_in_ready* child_out_valid* parent_in_ready parent_out_valid*}]
 set fabric_enable_pins [get_pins -of_objects [get_cells u_fabric_reset.early_port_enable*] -filter "direction == output"]
 set_max_delay 3000 -ignore_clock_latency -from [get_ports hresetn] -through $fabric_enable_pins \
@@ -103,9 +111,9 @@ set_max_delay 3000 -ignore_clock_latency -from [get_ports hresetn] -through $fab
 # Scan ports
 # The chains carry no function in this mode, but the chain heads' scan inputs are still
 # timing checks. Both ends are bounded like asynchronous ports, by one period with hold cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # A free scan_en reaches every scan flop and clock gate, so it gets the whole cycle.

@@ -6,15 +6,26 @@ set source [open $::env(MSR_MODE_SDC)]
 set text [string map [list \\\n " "] [read $source]]
 close $source
 
+# A bound of one main clock period is written as $clk_period: the SDC's default, or the value
+# that MSR_CLK_PERIOD gives it
+if {[info exists ::env(MSR_CLK_PERIOD)]} {
+  set clk_period $::env(MSR_CLK_PERIOD)
+} elseif {![regexp {\}\s*else\s*\{\s*set\s+clk_period\s+([0-9.]+)\s*\}} $text -> clk_period]} {
+  error "default clk_period not read from $::env(MSR_MODE_SDC)"
+}
+
 set bounds {}
 foreach line [split $text \n] {
   if {![regexp {^\s*set_max_delay\s} $line] || ![regexp {\s-through\s} $line]} {
     continue
   }
-  if {![regexp {^\s*set_max_delay\s+([0-9.]+)\s} $line -> delay]
+  if {![regexp {^\s*set_max_delay\s+(\$clk_period|[0-9.]+)\s} $line -> delay]
       || ![regexp {\s-from\s+\[get_ports\s+([^\]]+)\]} $line -> from]
       || ![regexp {\s-to\s+\[get_ports\s+([^\]]+)\]} $line -> to]} {
     error "bound not read: $line"
+  }
+  if {$delay eq {$clk_period}} {
+    set delay $clk_period
   }
   set options [expr {[regexp {\s-ignore_clock_latency\s} $line] ? "-ignore_clock_latency " : ""}]
   set from [string trim $from "{} "]
