@@ -186,7 +186,7 @@ below).
      - 248 (lane 3 to egress queue 0)
      - edge 4, child to child
    * - egress queue, output register
-     - slice of child i, north or south
+     - half of the slice under child i's pins, north or south
      - under its child's pins, which the port budget keeps close
      - 248 (from lane 3)
      - edge 4, then the port
@@ -222,10 +222,129 @@ on M4/M5 and then took the read multiplexer and the 24-bit carry add of the read
 to 88 ps (run record "Bus stations held to their planned parts"). Each slice therefore registers
 the select again (``select_held``), and a counter read takes one more cycle, on no port path.
 
+Each egress queue must also lie in the half of its band under its own child's pins. The child
+link out runs from the queue's output register to those pins, and at the 1.1 GHz speed grade the
+port budget holds only with the queue beside them. Each slice has two children on each edge, and
+the pins of the even child (``2L`` north, ``8+2L`` south) take the west half of the slice's edge
+and those of the odd child the east half, as the table gives for the routed layout of release 1.2.
+A queue's output register is judged against the same half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 12 12 22
+
+   * - Egress queue
+     - Child
+     - Slice
+     - Band
+     - Half
+     - Pin x span (um)
+   * - 0
+     - 0
+     - 0
+     - north
+     - west
+     - 32.9 to 66.4
+   * - 1
+     - 1
+     - 0
+     - north
+     - east
+     - 67.9 to 101.4
+   * - 2
+     - 2
+     - 1
+     - north
+     - west
+     - 102.9 to 136.4
+   * - 3
+     - 3
+     - 1
+     - north
+     - east
+     - 137.9 to 171.4
+   * - 4
+     - 4
+     - 2
+     - north
+     - west
+     - 172.9 to 206.4
+   * - 5
+     - 5
+     - 2
+     - north
+     - east
+     - 207.9 to 241.4
+   * - 6
+     - 6
+     - 3
+     - north
+     - west
+     - 242.9 to 276.4
+   * - 7
+     - 7
+     - 3
+     - north
+     - east
+     - 277.9 to 311.4
+   * - 8
+     - 8
+     - 0
+     - south
+     - west
+     - 32.9 to 66.4
+   * - 9
+     - 9
+     - 0
+     - south
+     - east
+     - 67.9 to 101.4
+   * - 10
+     - 10
+     - 1
+     - south
+     - west
+     - 102.9 to 136.4
+   * - 11
+     - 11
+     - 1
+     - south
+     - east
+     - 137.9 to 171.4
+   * - 12
+     - 12
+     - 2
+     - south
+     - west
+     - 172.9 to 206.4
+   * - 13
+     - 13
+     - 2
+     - south
+     - east
+     - 207.9 to 241.4
+   * - 14
+     - 14
+     - 3
+     - south
+     - west
+     - 242.9 to 276.4
+   * - 15
+     - 15
+     - 3
+     - south
+     - east
+     - 277.9 to 311.4
+
+The halves meet at the middle of each slice (x = 67.155, 137.145, 207.135 and 277.125 um). In the
+routed layout of release 1.2, which had no region for the queues, the centres of egress queues 0, 7
+and 15 lay just across that line in the other half (x = 70.8, 268.4 and 272.5 um), while all
+sixteen output registers lay in their own halves.
+
 The parts are kept as data in ``flow/station_parts.csv``, one line for each station as the tables
-name it. The station tables and ``make check_stations`` read it. The flow holds the stations with
-exclusive placement regions (``flow/station_regions.tcl``), which find their cells by module
-path:
+name it, and a part in the north or south band also names its half (west or east). The station
+tables and ``make check_stations`` read it. The flow holds the stations with placement regions
+(``flow/station_regions.tcl``), which find their cells by module path:
 
 * The parent link's logic (``u_parent_rx``, ``u_parent_tx``), with the dispatch and write
   registers, the up stations and the merge queue, sits in the west column beside the banks and
@@ -236,18 +355,33 @@ path:
 * The counters of slice k sit in two boxes 12.96 um wide at the middle of the slice, one in each
   band, between the egress queues of its children. Without them the placer drew the counters of
   every slice toward the collector, and that pile pushed egress queues 0, 1, 3 and 9 east.
+* Each egress queue sits in one box in the half of its band under its child's pins, which the
+  script finds from the placed pins. The box leaves a strip of 2.16 um (eight rows) on every side:
+  toward the pins for the port buffers, toward the counters box and the next slice, and toward the
+  middle band for the repeaters of the lane result bus. The boxes are 24.19 um wide (x = 34.34 to
+  58.54 and 75.82 to 100.01 um in slice 0, and 69.98 um further east in each following slice), from
+  y = 77.76 to 103.14 um in the north band and 4.32 to 29.16 um in the south band. A queue's
+  335 um2 of cells (release 1.2) fill 54% of a north box and 56% of a south one. These regions are
+  inclusive: the queue must lie in its box, and repeaters, hold and repair buffers may join it
+  there. Exclusive boxes kept those cells out, and the tree and the lane result paths behind them
+  missed setup at 1.1 GHz by 19 ps (runs/egress-regions-1-3.rst).
 * The west column regions start 2.16 um east of the parent buffers' halo, so that the port buffers
-  of the west pins, which belong to no module, stay beside their pins. The egress queues and the
-  repeaters of every bus have no region, so the bands stay free for the repeaters.
+  of the west pins, which belong to no module, stay beside their pins. The repeaters of every bus
+  have no region. In the bands they keep about 4,200 um2 outside all regions, where release 1.2
+  placed 865 um2 of cells that belong to no region (repeaters, hold, clock and port buffers).
 
-Every region is exclusive, like the lane channels, and none overlaps another. ``make
-check_stations`` fails when the centre of a station lies outside its planned part, when the plan
-names a station that the layout lacks or lacks one that it has, when a pattern matches nothing and
-when a file cannot be read. It runs on ``STATIONS_DEF`` (the routed ``msr_final.def`` by default),
-and ``make place`` runs it on the global placement, so CI checks the places by location. ``make
-check_stations_negative`` shows it failing with egress queue 1 planned in slice 3
-(``tests/cases/station_parts_wrong.csv``), with a collector pattern that matches nothing and
-without a layout.
+Every other region is exclusive, like the lane channels, and none overlaps another. ``make
+check_stations`` fails when the centre of a station lies outside its planned part (for an egress
+queue, outside its half), when the plan names a station that the layout lacks or lacks one that it
+has, when a part in the north or south band names no half, when a pattern matches nothing and when
+a file cannot be read. It runs on ``STATIONS_DEF`` (the routed ``msr_final.def`` by default), and
+``make place`` runs it on the global placement, so CI checks the places by location. On the routed
+layout of release 1.2 it passes 116 of 119 stations and fails on egress queues 0, 7 and 15, which
+the egress regions hold in their halves from the next placement. ``make check_stations_negative``
+shows it failing with egress queue 1 planned in slice 3
+(``tests/cases/station_parts_wrong_slice.sed``), with egress queue 5 planned in the west half of
+its band (``tests/cases/station_parts_wrong_half.sed``), with a collector pattern that matches
+nothing and without a layout.
 
 
 Latency by bus
@@ -467,9 +601,9 @@ What is not checked
 * Wire behind the first logic gate of a load is not counted. Where the placer puts that gate near
   the launching station, part of the long wire escapes the measure. Output pins are the exception
   named above.
-* The station check judges a station by the centre of its cells and the part by slice and band,
-  so a few cells far from the rest pass unseen, and so does an egress queue in the wrong half of
-  its band (for example not under its own child's pins).
+* The station check judges a station by the centre of its cells, and the part by slice and band
+  (for an egress queue and its output register, by the half of the band as well), so a few cells
+  far from the rest pass unseen.
 * The latency run checks the register count on the RTL only. The routed netlist is simulated by
   the sign-off bench runs, not by ``make bus_plan``.
 * The specification's target applies to each bus as a whole. The shares of single segments are

@@ -289,8 +289,12 @@ review, numbered as the reviewer gave them. Several cases hold, and they are lis
      - A part given by slice and band does not see an egress queue in the wrong half of its band,
        away from its child's pins.
      - low-medium
-     - Listed as a limit of the station check (bus plan, What is not checked).
-     - none
+     - Confirmed on the routed layout of 1.2: the centres of egress queues 0, 7 and 15 lay in the
+       other half. The plan now gives every egress queue and its output register the half under
+       its child's pins, the station check judges the centre against that half, and an inclusive
+       region holds each queue in its half (bus plan, Station places).
+     - ``make check_stations`` (CI at placement); ``make check_stations_negative`` (egress queue 5
+       planned in the west half)
    * - S6
      - A west column bound of "x < 32" names no coordinate system; the counter select register sat
        at 33.9 um in die and 31.7 um in core coordinates.

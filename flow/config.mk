@@ -29,6 +29,10 @@ export POST_FLOORPLAN_TCL = $(MSR_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(MSR_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MSR_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(MSR_ROOT)/flow/regions.tcl
+# Egress queue regions: INCLUSIVE holds each queue in its half band and lets other cells in;
+# EXCLUSIVE kept the repair and hold cells out and missed setup by 19 ps; none left the halves
+# to the placer (run records of release 1.3)
+export MSR_EGRESS_REGIONS ?= INCLUSIVE
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(MSR_ROOT)/flow/pdn.tcl

@@ -1,4 +1,4 @@
-# Station regions: the west column's logic held in its planned part
+# Station regions: west column, slice counters and egress queues held in their planned parts
 
 source [file join [file dirname [info script]] slices.tcl]
 
@@ -12,13 +12,13 @@ proc on_grid {value origin grid} {
   return [expr {$origin + round(($value - $origin) / $grid) * $grid}]
 }
 
-proc fence {name pattern boxes} {
+proc fence {name pattern boxes {type EXCLUSIVE}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [core_box] core_west core_south
   lassign [site_size] site_width row_height
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     set x0 [on_grid $x0 $core_west $site_width]
@@ -81,4 +81,53 @@ for {set lane 0} {$lane < 4} {incr lane} {
   fence "counters${lane}" "^u_counters\\\[$lane\\\]\\." [list \
     [list $west_edge [expr {$middle_top + $strip}] $east_edge [expr {$core_north - $strip}]] \
     [list $west_edge [expr {$core_south + $strip}] $east_edge [expr {$middle_bottom - $strip}]]]
+}
+
+# Egress queues
+set egress_regions $::env(MSR_EGRESS_REGIONS)
+if {$egress_regions ni {INCLUSIVE EXCLUSIVE none}} {
+  utl::error FLW 915 "MSR_EGRESS_REGIONS is $egress_regions, not INCLUSIVE, EXCLUSIVE or none."
+}
+# Each queue is held in the half of its band under its own child's pins, between the counters box
+# and the slice edge. The strip left on every side keeps room for the repeaters of the lane result
+# bus, the clock and hold buffers and, next to the pins, the port buffers, none of which belong to
+# the queue.
+set pin_places [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^child_(?:in|out)_(valid|ready|data)\[(\d+)\]$} [$bterm getName] -> kind bit]} {
+    if {[$bterm getFirstPinPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+      utl::error FLW 913 "Pin [$bterm getName] is not placed, so its egress queue has no half yet."
+    }
+    set child [expr {$kind eq "data" ? $bit / 32 : $bit}]
+    set box [$bterm getBBox]
+    dict lappend pin_places $child [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]]]
+  }
+}
+for {set child 0} {$child < 16} {incr child} {
+  if {![dict exists $pin_places $child]} {
+    utl::error FLW 914 "Child $child has no pins to hold its egress queue under."
+  }
+  set places [dict get $pin_places $child]
+  set pin_x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+  set lane 3
+  while {$lane > 0 && $pin_x < [lindex [slice_span $lane] 0]} {
+    incr lane -1
+  }
+  lassign [slice_span $lane] slice_west slice_east
+  set slice_middle [expr {($slice_west + $slice_east) / 2}]
+  if {$pin_x < $slice_middle} {
+    set west_edge [expr {$slice_west + $strip}]
+    set east_edge [expr {$slice_middle - $counter_width / 2 - $strip}]
+  } else {
+    set west_edge [expr {$slice_middle + $counter_width / 2 + $strip}]
+    set east_edge [expr {$slice_east - $strip}]
+  }
+  if {[lindex $places 0 1] > $middle_top} {
+    set box [list $west_edge [expr {$middle_top + $strip}] $east_edge [expr {$core_north - $strip}]]
+  } else {
+    set box [list $west_edge [expr {$core_south + $strip}] $east_edge [expr {$middle_bottom - $strip}]]
+  }
+  if {$egress_regions ne "none"} {
+    fence "egress${child}" "^u_egress\\\[$child\\\]\\." [list $box] $egress_regions
+  }
 }

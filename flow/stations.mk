@@ -20,13 +20,19 @@ place: check_place_stations
 check_place_stations: $(PLACE_DIR)/msr_global.def
 	$(MAKE) --no-print-directory check_stations STATIONS_DEF=$< STATIONS_DIR=$(PLACE_DIR)/stations
 
-# The check must fail with egress queue 1 planned in slice 3, with a station that matches
-# nothing, and without a layout
+# The check must fail with egress queue 1 planned in slice 3, with egress queue 5 planned in the
+# west half of its band, with a station that matches nothing, and without a layout
 check_stations_negative:
 	mkdir -p $(STATIONS_DIR)
-	! MSR_DEF=$(STATIONS_DEF) MSR_STATION_PARTS=$(MSR_ROOT)/tests/cases/station_parts_wrong.csv \
+	sed -f $(MSR_ROOT)/tests/cases/station_parts_wrong_slice.sed $(STATION_PARTS) > $(STATIONS_DIR)/wrong_part.csv
+	! MSR_DEF=$(STATIONS_DEF) MSR_STATION_PARTS=$(STATIONS_DIR)/wrong_part.csv \
 	  MSR_BUS_STATIONS=$(BUS_STATIONS) $(STATIONS_CHECK) > $(STATIONS_DIR)/wrong_part.log
-	grep '^FAIL  lane_result: egress queue 1, .* planned in slice 3, north$$' $(STATIONS_DIR)/wrong_part.log
+	grep '^FAIL  lane_result: egress queue 1, .* planned in slice 3, north, east half$$' $(STATIONS_DIR)/wrong_part.log
+	sed -f $(MSR_ROOT)/tests/cases/station_parts_wrong_half.sed $(STATION_PARTS) > $(STATIONS_DIR)/wrong_half.csv
+	! MSR_DEF=$(STATIONS_DEF) MSR_STATION_PARTS=$(STATIONS_DIR)/wrong_half.csv \
+	  MSR_BUS_STATIONS=$(BUS_STATIONS) $(STATIONS_CHECK) > $(STATIONS_DIR)/wrong_half.log
+	grep '^FAIL  lane_result: egress queue 5, .* in slice 2, north, east half, planned in slice 2, north, west half$$' \
+	  $(STATIONS_DIR)/wrong_half.log
 	! MSR_DEF=$(STATIONS_DEF) MSR_STATION_PARTS=$(STATION_PARTS) \
 	  MSR_BUS_STATIONS=$(MSR_ROOT)/tests/cases/bus_stations_unmatched.csv $(STATIONS_CHECK) > $(STATIONS_DIR)/unmatched.log
 	grep '^FAIL  counter_read: collector matches nothing' $(STATIONS_DIR)/unmatched.log

@@ -121,12 +121,12 @@ dict for {name entry} $plan {
       set groups [lsort -unique -dictionary [lmap {object group} [dict get $::station_group $key] {set group}]]
       foreach group $groups {
         lassign [place_of $station $group] count x y width height
-        set part [expr {[dict get $station port] ? "pins" : [floorplan_part $x $y]}]
         if {![dict exists $parts $group]} {
           puts "bus_stations: $parts_file plans no part for $group"
           exit 1
         }
         set planned [dict get $parts $group]
+        set part [expr {[dict get $station port] ? "pins" : [placed_part $x $y $planned]}]
         if {![in_part $part $planned]} {
           set part "**$part**"
           lappend ::misplaced($name) $group

@@ -69,7 +69,7 @@ foreach hop $hops {
         continue
       }
       lassign [place_of $station $group] count x y
-      set part [floorplan_part $x $y]
+      set part [placed_part $x $y $planned]
       result [in_part $part $planned] [format "%s: %s, centre of %d cells at (%.1f, %.1f) in %s, planned in %s" \
         $bus $group $count $x $y $part $planned]
     }

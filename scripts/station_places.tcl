@@ -3,18 +3,29 @@
 
 # The plan names each station by its label, as the station tables print it. A part is the west
 # column, a slice, or pins; a band (north, middle or south) narrows a slice.
+# A part in the north or south band also names the half of its slice, west or east, under the pins
+# of the egress queue's own child.
 proc read_station_parts {file} {
   set parts [dict create]
-  foreach row [read_csv $file {station part band}] {
-    lassign $row station part band
+  foreach row [read_csv $file {station part band half}] {
+    lassign $row station part band half
     set slice [regexp {^slice [0-3]$} $part]
-    if {!($slice || $part in {{west column} pins}) || $band ni {{} north middle south} || ($band ne "" && !$slice)} {
-      error "$file: $station is planned in '$part' '$band', which is no part of the floorplan"
+    set outer [expr {$band in {north south}}]
+    if {!($slice || $part in {{west column} pins}) || $band ni {{} north middle south} || ($band ne "" && !$slice)
+        || $half ni {{} west east} || $outer != ($half ne "")} {
+      error "$file: $station is planned in '$part' '$band' '$half', which is no part of the floorplan"
     }
     if {[dict exists $parts $station]} {
       error "$file lists $station twice"
     }
-    dict set parts $station [expr {$band eq "" ? $part : "$part, $band"}]
+    set planned $part
+    if {$band ne ""} {
+      append planned ", $band"
+    }
+    if {$half ne ""} {
+      append planned ", $half half"
+    }
+    dict set parts $station $planned
   }
   if {[dict size $parts] == 0} {
     error "$file lists no station"
@@ -80,4 +91,14 @@ proc floorplan_part {x y} {
     return "slice $lane, south"
   }
   return "slice $lane, middle"
+}
+
+# An egress queue planned in a half is placed in the half of its slice that holds its centre
+proc placed_part {x y planned} {
+  set part [floorplan_part $x $y]
+  if {[string match "* half" $planned] && [regexp {^slice (\d), (north|south)$} $part -> lane]} {
+    lassign [slice_span $lane] west_edge east_edge
+    append part [expr {$x < ($west_edge + $east_edge) / 2 ? ", west half" : ", east half"}]
+  }
+  return $part
 }
