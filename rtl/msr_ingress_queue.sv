@@ -27,6 +27,8 @@ module msr_ingress_queue (
   logic        store;
   logic [3:0]  filled;
   logic [3:0]  filled_next;
+  logic [3:0]  filled_if_stored;
+  logic [3:0]  filled_if_not;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [31:0] entry [4];
@@ -71,18 +73,12 @@ module msr_ingress_queue (
 
   // Occupancy
   // filled is a thermometer code, so the request is its bit 0 and ready is registered from the
-  // next value of bit 3 without a count decode.
-  always_comb begin
-    if (store & !grant) begin
-      filled_next = {filled[2:0], 1'b1};
-    end
-    else if (grant & !store) begin
-      filled_next = {1'b0, filled[3:1]};
-    end
-    else begin
-      filled_next = filled;
-    end
-  end
+  // next value of bit 3 without a count decode. The event at the port is known last: the next
+  // state is built from registers for an event stored and for none, and its valid bit and
+  // parity only select at the end.
+  assign filled_if_stored = grant ? filled : {filled[2:0], 1'b1};
+  assign filled_if_not = grant ? {1'b0, filled[3:1]} : filled;
+  assign filled_next = store ? filled_if_stored : filled_if_not;
 
   assign request = filled[0];
 

@@ -56,6 +56,8 @@ module msr_parent_rx (
   logic [5:0] read_pointer;
   logic [6:0] fifo_count;
   logic [6:0] fifo_count_next;
+  logic room_if_good;
+  logic room_if_not;
   logic [63:0] second_valid;
   logic fifo_write;
   logic fifo_read;
@@ -129,6 +131,12 @@ module msr_parent_rx (
   // FIFO pointers and count
   assign fifo_count_next = fifo_count + {6'd0, fifo_write} - {6'd0, fifo_read};
 
+  // Room for every word already taken plus one more, from registers for a word taken now with a
+  // good slot and for any other cycle. A word with no good slot takes no room, so its parity is
+  // read at the port, and the port's valid bit and parity only select at the end.
+  assign room_if_good = fifo_count_next < 7'd63;
+  assign room_if_not = fifo_count_next < 7'd64;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
@@ -141,14 +149,7 @@ module msr_parent_rx (
       read_pointer <= read_pointer + {5'd0, fifo_read};
       fifo_count <= fifo_count_next;
 
-      // Room for every word already taken plus one more. A word with no good slot takes no room,
-      // so its parity is read at the port.
-      if (transfer & port_good) begin
-        ready_q <= fifo_count_next < 7'd63;
-      end
-      else begin
-        ready_q <= fifo_count_next < 7'd64;
-      end
+      ready_q <= (transfer & port_good) ? room_if_good : room_if_not;
     end
   end
 

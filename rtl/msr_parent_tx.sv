@@ -67,7 +67,15 @@ module msr_parent_tx (
   logic [1:0] held;
   logic read_if_held;
   logic read_if_sent;
+  logic can_send;
+  logic read_if_ready;
+  logic [6:0] read_pointer_step;
   logic [6:0] read_pointer_next;
+  logic out_free_if_ready;
+  logic out_enable_if_ready;
+  logic out_enable_if_held;
+  logic skid_enable_if_ready;
+  logic skid_enable_if_held;
   logic out_enable;
   logic skid_enable;
   logic out_clk;
@@ -199,19 +207,30 @@ module msr_parent_tx (
     .write_enable  (fifo_write),
     .write_address (write_pointer[5:0]),
     .write_data    (write_data),
-    .read_enable   (fifo_read),
+    .read_enable   (read_if_ready),
     .read_address  (read_pointer[5:0]),
     .read_data     (read_data)
   );
 
   // FIFO read, limited to the free output places
-  // parent_out_ready arrives late, so it only selects between values taken from registers
-  assign transfer = out_valid & parent_out_ready & port_enable;
+  // parent_out_ready arrives late. Everything that it decides is built from registers for both
+  // of its values, and the ready input is only the select of the last mux before each register,
+  // and clock gate enable.
+  assign can_send = out_valid & port_enable;
+  assign transfer = can_send & parent_out_ready;
   assign held = {1'b0, out_valid} + {1'b0, skid_valid} + {1'b0, read_issued};
   assign read_if_held = !fifo_empty & (held < 2'd2);
   assign read_if_sent = !fifo_empty & (held < 2'd3);
-  assign fifo_read = transfer ? read_if_sent : read_if_held;
-  assign read_pointer_next = fifo_read ? read_pointer + 7'd1 : read_pointer;
+  assign read_if_ready = can_send ? read_if_sent : read_if_held;
+  assign fifo_read = parent_out_ready ? read_if_ready : read_if_held;
+
+  // The buffer is read whenever a ready input would let the read be taken, so that the ready
+  // input reaches no pin of the macro. A read that is not taken leaves the pointer where it is,
+  // and the same word is read again; the output and skid registers load the buffer's word only
+  // in the cycle after a read that was taken.
+  assign read_pointer_step = read_pointer + 7'd1;
+  assign read_pointer_next = parent_out_ready ? (read_if_ready ? read_pointer_step : read_pointer)
+                                              : (read_if_held ? read_pointer_step : read_pointer);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -231,9 +250,15 @@ module msr_parent_tx (
   end
 
   // Output and skid registers
-  assign out_free = !out_valid | transfer;
-  assign out_enable = (out_free & (skid_valid | read_issued)) | reset;
-  assign skid_enable = (read_issued & (skid_valid | !out_free)) | reset;
+  // The output register is free when empty, or when its word leaves in this cycle.
+  assign out_free_if_ready = !out_valid | port_enable;
+  assign out_free = parent_out_ready ? out_free_if_ready : !out_valid;
+  assign out_enable_if_ready = out_free_if_ready & (skid_valid | read_issued);
+  assign out_enable_if_held = !out_valid & (skid_valid | read_issued);
+  assign skid_enable_if_ready = read_issued & (skid_valid | !out_free_if_ready);
+  assign skid_enable_if_held = read_issued & (skid_valid | out_valid);
+  assign out_enable = (parent_out_ready ? out_enable_if_ready : out_enable_if_held) | reset;
+  assign skid_enable = (parent_out_ready ? skid_enable_if_ready : skid_enable_if_held) | reset;
 
   msr_clock_gate u_out_gate (
     .clk         (clk),
