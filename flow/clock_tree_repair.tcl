@@ -200,6 +200,22 @@ set ::scan_enable_free 1
 source $::env(MSR_SDC)
 set_propagated_clock [all_clocks]
 
+# Port nets
+# Each port keeps the one buffer that the placement gave it. The repairs may neither take that
+# buffer out nor pad the port's own net, which would slow every long path behind the buffer too.
+# Ports without such a buffer (the scan ports, added after placement) keep their nets free, so
+# that their hold repair can still put one there.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets kept from the repairs: $port_nets"
+
 # Setup at the slow corner, hold at the fast one
 estimate_parasitics -placement
 repair_timing_helper

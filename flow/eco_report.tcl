@@ -2,9 +2,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_REPORT_DB) eco_input.sdc
+set ::clock_tree_built 1
 if {$::env(ECO_REPORT_MODE) eq "shift"} {
-  set ::clock_tree_built 1
   read_sdc -mode shift $::env(MSR_SHIFT_SDC)
+} else {
+  # scan_en held low, as sign-off's functional mode has it
+  read_sdc $::env(MSR_SDC)
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/$::env(ECO_REPORT_SPEF)

@@ -12,7 +12,7 @@ PLACE_CONFIG = $(MSR_ROOT)/flow/config.mk
 ROUTE_CONFIG = $(MSR_ROOT)/flow/route.mk
 CTS_SCRIPTS = $(MSR_ROOT)/flow/clock_tree_setup.tcl $(MSR_ROOT)/flow/clock_tree_repair.tcl \
   $(MSR_ROOT)/flow/scan_restitch.tcl $(MSR_ROOT)/flow/clock_trunk.tcl
-ECO_SCRIPTS = $(MSR_ROOT)/flow/eco_shift_hold.tcl $(MSR_ROOT)/flow/eco_report.tcl
+ECO_SCRIPTS = $(MSR_ROOT)/flow/eco_hold.tcl $(MSR_ROOT)/flow/eco_pad_hold.tcl $(MSR_ROOT)/flow/eco_report.tcl
 FINAL_SCRIPTS = $(MSR_ROOT)/flow/final_setup.tcl
 PLACE_SCRIPTS = $(addprefix $(MSR_ROOT)/flow/,floorplan.tcl scan_swap.tcl slices.tcl pins.tcl macros.tcl \
   regions.tcl station_regions.tcl pdn.tcl bus_nets.tcl bus_plan.csv scan_stitch.tcl) $(MSR_ROOT)/tools/bus_layers.tcl $(PLACE_CONFIG)
@@ -156,7 +156,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(PLACE_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS) $(ROUT
 	cp $(PLACE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
 	cp $(PLACE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(PLACE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(MSR_ROOT)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(MSR_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_report,eco_input.odb,eco_before.spef,func,6_0_eco_before_func)
 	$(call eco_report,eco_input.odb,eco_before.spef,shift,6_0_eco_before_shift)
 	$(call eco_report,6_1_fill.odb,eco_after.spef,func,6_0_eco_after_func)
