@@ -86,14 +86,23 @@ $(EQUIVALENCE_DIR)/passed: $(SYNTHESIZED_NETLIST) $(EQUIVALENCE_DIR)/inputs.sha2
 # Constraints and taps on the placed layout
 early:
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run signoff/msr_fast.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff_early_fast
 
 # Continuous integration, stage by stage in this order
+# The speed grade's lock, design and bench checks run beside those of msr.
+CI_FAST_CHECKS ?= lock,design,bench
+CI_FAST_LOG = $(BUILD)/signoff_ci_fast.log
+
 ci:
-	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
+	signoff run signoff/msr_fast.toml -j 4 --only $(CI_FAST_CHECKS) --out $(BUILD)/signoff_ci_fast > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
+	  $(SIGNOFF) --only $(CI_SIGNOFF_CHECKS); status=$$?; \
+	  wait $$fast; fast_status=$$?; tail -4 $(CI_FAST_LOG); \
+	  test $$status -eq 0 -a $$fast_status -eq 0
 	$(MAKE) lint
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) slvt
 	$(MAKE) detail_place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -204,10 +213,20 @@ own_checks:
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo $$check >> $(BUILD)/own_checks.failed; done
 	@test ! -s $(BUILD)/own_checks.failed || { echo "failed: $$(cat $(BUILD)/own_checks.failed)"; exit 1; }
 
+# One layout, signed off at two levels, one whole run at a time: msr at the specification's
+# 1.0 GHz and msr_fast at the speed grade's 1.1 GHz. SIGNOFF_BARS is --record while working, and
+# --release for a release, whose figures must then lie within the record.
+SIGNOFF_LEVELS := msr msr_fast
+SIGNOFF_BARS ?= --record
+
 signoff: gds
 	rm -f $(SIGNOFF_DIR).failed
-	signoff run signoff/msr.toml -j $(THREADS) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
-	@tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || echo "sign-off: $$(tail -1 $(SIGNOFF_DIR).log)" >> $(SIGNOFF_DIR).failed
+	mkdir -p $(BUILD)/signoff
+	@for level in $(SIGNOFF_LEVELS); do \
+	  out=$(BUILD)/signoff/$$level; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_BARS) --out $$out 2>&1 | tee $$out.log; \
+	  tail -1 $$out.log | grep -q '^SIGNOFF PASS' || echo "sign-off of $$level: $$(tail -1 $$out.log)" >> $(SIGNOFF_DIR).failed; \
+	done
 	@for check in $(OWN_CHECKS); do echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo "$$check" >> $(SIGNOFF_DIR).failed; done
 	@test ! -s $(SIGNOFF_DIR).failed || { echo "failed:"; cat $(SIGNOFF_DIR).failed; exit 1; }
