@@ -10,11 +10,14 @@ HOLD_SPEF ?=
 HOLD_LIBS = $(call orfs_value,FAST_LIB_FILES)
 
 # Report of one database: database, logs of the stages that added hold buffers, report
-# The repair's count is summed from the logs, so that the name test is held to it.
+# The repair's count is summed from the logs, with the ECO's padded buffers added and the hold
+# buffers that it took off setup paths subtracted, so that the name test is held to it.
 define hold_run
 ( mkdir -p $(dir $(3)) && for log in $(2); do test -f $$log || { echo "hold_report: $$log is missing"; exit 1; }; done && \
   MSR_DB=$(1) MSR_LIBS="$(HOLD_LIBS)" MSR_RC=$(call orfs_value,SET_RC_TCL) MSR_SDC=$(HOLD_SDC) MSR_SPEF=$(HOLD_SPEF) \
-  MSR_HOLD_EXPECTED=$$(sed -n 's/.*RSZ-0032\] Inserted \([0-9]*\) hold buffers.*/\1/p' $(2) | awk '{sum += $$1} END {print sum + 0}') \
+  MSR_HOLD_EXPECTED=$$(sed -n -e 's/.*RSZ-0032\] Inserted \([0-9]*\) hold buffers.*/\1/p' \
+    -e 's/^pad_hold_ends: \([0-9]*\) buffers,.*/\1/p' -e 's/^unpad_setup_paths: \([0-9]*\) hold buffers.*/-\1/p' $(2) \
+    | awk '{sum += $$1} END {print sum + 0}') \
   $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(MSR_ROOT)/scripts/hold_buffers.tcl > $(3) 2>&1; \
   status=$$?; grep -v '^\[\|^read \|generated-by' $(3); exit $$status )
 endef

@@ -1,7 +1,8 @@
 # Hold buffers of one database by the endpoints that they serve
 
 set clock_ports [expr {[info exists ::env(MSR_CLOCK_PORTS)] ? $::env(MSR_CLOCK_PORTS) : "clk hclk"}]
-set hold_pattern {^hold[0-9]+$}
+# The repair's hold buffers, and those that the hold ECO pads in front of single pins
+set hold_pattern {^(eco_)?hold[0-9]+$}
 set clock_pin_pattern {^(CLK|clk|rclk|wclk)$}
 set reset_pin_pattern {^(RESETN|SETN)$}
 
