@@ -37,6 +37,7 @@ def slack_rows(path, kind):
 
 
 def table(title, rows):
+    rows = [(slack, f"``{start}``", f"``{end}``") for slack, start, end in rows]
     width = max(len(r[1]) for r in rows), max(len(r[2]) for r in rows)
     rule = f"{'=' * 10} {'=' * width[0]} {'=' * width[1]}"
     lines = [title, "", rule, f"{'Slack, ps':>10} {'Start point':<{width[0]}} {'Endpoint':<{width[1]}}", rule]
@@ -55,11 +56,11 @@ def main():
     args = parser.parse_args()
     timing = args.out / "timing"
     setup = slack_rows(timing / "func" / args.slow / "sta.tsv", "max")[: args.setup]
-    print(table(f"Setup, functional mode, {args.slow}: the {len(setup)} worst endpoints", setup))
+    print(table(f"**Setup, functional mode, {args.slow}: the {len(setup)} worst endpoints**", setup))
     for mode in ("func", "shift"):
         hold = slack_rows(timing / mode / args.fast / "sta.tsv", "min")[: args.hold]
         name = "functional" if mode == "func" else "shift"
-        print(table(f"Hold, {name} mode, {args.fast}: the {len(hold)} worst endpoints", hold))
+        print(table(f"**Hold, {name} mode, {args.fast}: the {len(hold)} worst endpoints**", hold))
 
 
 if __name__ == "__main__":
