@@ -392,3 +392,265 @@ review, numbered as the reviewer gave them. Several cases hold, and they are lis
      - none, holds
      - The parent link's region is 54% full and the rest of the column 22%.
      - floorplan step's region report
+
+
+Review of release 1.3
+---------------------
+
+The speed grade's change (the port paths that select last, the parent buffer read on either
+value of ``parent_out_ready``, the Vt plan, the egress regions and the hold ECO) was reviewed by a
+reviewer given only the specification, the bus plan, the interface and the text and diff of the
+change. The reviewer worked each case cycle by cycle through the RTL, ran the locked testbench on
+the 1.3 RTL (12 of 12 runs passing), and ran the 1.2 and 1.3 versions of the three changed modules
+side by side on random stimulus (four seeds, about 270,000 cycles and 240 ``rst_n`` pulses in all),
+comparing valid, ready, counts and the data offered while valid is high. That simulation and the
+reviewer's monitors are not kept in the repository. Gate delays in the findings are estimates from
+the kit's SS tables without wire; the release run's sign-off timing stands for them. Findings R1 to
+R17, numbered as the reviewer gave them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 9 22 14
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Parent word with two bad slots at 63 words holds. msr_parent_rx.ready_q decides parent_in_ready,
+       and parent_in_ready = ready_q & port_enable, so no port logic follows the register. Trace with table
+       requests held: in cycle 126 (count 62) a good word is taken at edge 127 with a write and no read.
+       fifo_count_next is 63, so ready_q takes room_if_good = 0 and cycle 127 has ready 0. At edge 128
+       the word is written and one is read, leaving the count at 63, and ready_q takes room_if_not = 1. In
+       cycle 128 (count 63, ready 1) a word with slots B,B (valid 3) is taken at edge 129. port_good is 0,
+       and with no write (input register empty) and no read (table write cycle) count_next stays 63, so
+       ready_q takes room_if_not = 1. A second B,B word in cycle 129 also keeps ready high, and its
+       fifo_write is 0. A good word at count 63 drops ready for one cycle (cycles 134 to 149). This matches
+       the interface rule. The port path is the parent_in_data[11:0] or [43:32] port buffer, then 4 levels
+       of XOR2 (12 bits), port_good (with parent_in_valid[1]), the AND with transfer, the room mux and the
+       reset gate into the D pin of an SDFH scan flop: about 8 stages. LVT estimate: XOR2x1 27 to 33 ps
+       each (RVT 35 to 44), about 255 ps including the scan flop's 22 to 26 ps setup, plus 5% derate,
+       against 909 - 550 - 30 = 329 ps. That leaves about 50 ps with an LVT or SLVT tree and about 10 ps
+       with an RVT one. Synthesis sees a DFF (11 to 14 ps setup), because the scan swap comes later, so it
+       is about 12 ps optimistic on this end.
+     - none, holds
+     - none needed. Sign-off must show this end at msr_fast.
+     - test=table_write (edge-by-edge check at 63 words). A monitor bound into the testbench for the review counted 161 words with two bad slots and
+       170 good words taken at count_next 63 in that run. Sign-off timing of msr_fast, end
+       u_parent_rx.ready_q.
+   * - R2
+     - The receive buffer never holds 64 words, so the "n below 64" branch can never read 0. Proof:
+       write_select = table_request & !table_accept, and table_accept <= write_select, so a table write
+       blocks at most every other read. To reach 64 after edge k+1 there must be a write and no read at
+       k+1, which makes k a read edge. A good word must also be taken at k. If the word taken at k-1 was
+       good, ready needed count(k-1) < 63, which gives count(k) <= 62. If it was not good, nothing is
+       written at k, which gives count(k) <= 62 again. Either way count(k+1) <= 63. Largest count seen:
+       63 in test=table_write and in all four seeds of the side-by-side simulation, even with the requests held 700 cycles. As a
+       result room_if_not is 1 in every reachable state, and a mutant that ties it to 1 cannot be killed.
+       Not a port fault.
+     - minor
+     - State in the specification (Queues, parent receive) that the buffer holds at most 63 words while
+       table writes are one cycle apart. Add an RTL assertion fifo_count <= 63 beside the ingress grant
+       assertion. Keep the comparison, because a scheduler that could block two reads in a row would
+       reach 64.
+     - none: the assertion is not in the RTL of 1.3, which was frozen for the release run before
+       this finding was taken up (open item)
+   * - R3
+     - The msr_parent_rx and msr_ingress_queue edits change the text and not the logic. The old
+       if/else into ready_q and filled_next is the same Boolean function as the new
+       "store ? filled_if_stored : filled_if_not" and "(transfer & port_good) ? room_if_good : room_if_not".
+       The 1.2 description already built the same mux. The side-by-side simulation shows no difference on
+       child_in_ready, request, head, parent_in_ready, slot_valid and counts over about 270,000 cycles.
+       So the port depth of R1 is set by the parity tree and the cells chosen, not by this edit. The
+       ingress end (child_in_data[11:0], 4 XOR2, store, mux, inverter, reset into ready and the write
+       pointer) has 909 - 400 - 30 = 479 ps. That leaves about 200 ps after wire from the north or south
+       pins, so the ingress holds with margin.
+     - low
+     - None for the ingress. If msr_fast timing is short on ready_q, take the mux and the reset gate off
+       the input side. Register taken_good <= transfer & port_good, room_good <= fifo_count_next < 63
+       and room_not <= fifo_count_next < 64 separately, and drive
+       parent_in_ready = port_enable & (taken_good ? room_good : room_not). The output side has 329 ps for
+       clock to output, a mux and an AND. This saves 2 stages (about 40 ps) on the port path and looks
+       the same at the ports.
+     - side-by-side simulation of the 1.2 and 1.3 modules (review, not kept); the equivalence check
+       of the netlist; sign-off timing of msr_fast (release run)
+   * - R4
+     - parent_out_ready falls under a shown word with the skid register full and speculative reads
+       running. This holds. Trace with words A, B, C (3 words): in cycle 5, out = A, read_issued = 1 (B on
+       read_data), ready 0, held 2 and C is at rp 2. read_if_ready = 1 and fifo_read = 0, so the read is
+       speculative. At edge 6 the skid register samples b1 from read_data before the macro's new output,
+       and rdata becomes c1. In cycles 6 to 8, out = A and skid = B. Each cycle re-reads C at rp 2, the
+       pointer stays put and read_issued stays 0, so neither register loads. In cycle 9 ready is 1, so A
+       goes at edge 10, the read is taken (rp 3) and C is read again. Cycle 10 then has out = B and
+       read_issued = 1. In cycle 10 ready falls again while B is shown. held is 2 and the buffer is empty,
+       so there is no read, and skid <= C at edge 11. B goes at edge 13 and C at edge 14. read_data is
+       consumed only in a cycle with read_issued = 1, and at that edge out or skid always loads (held <= 2
+       holds). A speculative read at the same edge changes rdata only after the capture, which is the
+       same arc as back-to-back taken reads in 1.2. So no new hold arc appears. The side-by-side simulation had about
+       25,000 speculative reads per seed (about 17,000 with the skid full), read_data equal to 1.2's in
+       every read_issued cycle, and 0 port differences.
+     - none, holds
+     - none needed
+     - The testbench's "parent output offer changed before it was taken" check in every run.
+       Reads not taken, counted by the review's monitor: backpressure 296, random seed 1 1052, seed 2
+       1586, up_merge 81, main_reset 50, all runs passing.
+   * - R5
+     - ready falls with the FIFO empty or holding one word. This holds. With one word left (C, cycle 9)
+       the taken read empties the buffer. In cycle 10 read_if_sent = read_if_held = 0 because fifo_empty,
+       so no read, speculative or taken, is issued until a new word is written. The one word in flight
+       goes to skid, and out keeps B. With the FIFO empty and out_valid 0, out_enable_if_held loads
+       straight from read_data when read_issued. A word written at edge E can be read at E+1 at the
+       earliest, because fifo_empty uses the registered write pointer, as in 1.2.
+     - none, holds
+     - none needed
+     - tx trace cycles 9 to 14, test=backpressure, test=up_merge
+   * - R6
+     - A speculative read never meets a write at the same address. Every read, speculative or taken,
+       needs !fifo_empty. A write needs fifo_room, which is registered and is 0 whenever the buffer is
+       full. A full buffer cannot have had a read at the edge before, so the stale pointer in fifo_room
+       equals the current one. Non-empty and not full gives write_pointer[5:0] != read_pointer[5:0]. In
+       the model a same-address pair would return the old word (nonblocking write), but it cannot happen.
+       Same-address ren/wen cycles: none in any seed of the side-by-side simulation, nor in the seven bench runs under the review's monitor.
+     - none, holds
+     - none needed
+     - the review's monitor (no same-address cycle in any run); an RTL assertion
+       !(read_if_ready & fifo_write & read_pointer[5:0] == write_pointer[5:0]) would keep it, and is
+       not in the RTL of 1.3 (open item)
+   * - R7
+     - One port difference from 1.2. parent_out_data shows a different stale word while parent_out_valid
+       is 0 after a main reset. During reset out_enable is 1 (reset term), and the output register loads
+       read_data. In 1.3 that is the last speculatively read word (for example C in the R4 trace) instead
+       of the last taken one, and it stays on the pins until the first word after reset. Side by side: 166 to 312
+       cycles per seed differ, of which 71 to 136 are after reset ends. Valid is 0 in every one of
+       them. The interface does not specify the data outputs while valid is low, so "the same in every
+       cycle" holds only for valid, ready and the offered data.
+     - minor
+     - The interface (Link transfers) now states that a data output is unspecified while its valid is
+       low, and the integration notes of 1.3 say so.
+     - side-by-side simulation (review); the bench compares data only while valid is high
+   * - R8
+     - rst_n falls with a speculative read in flight. This holds. A speculative read at edge E needs held 2
+       and out_valid 1, and puts word W on read_data. rst_n falls in cycle E, so port_enable clears at
+       once and parent_out_valid is 0 without an edge. can_send is then 0, so read_enable = read_if_held
+       = 0 (held 2) and fifo_read = 0. out_free = 0 under either ready, so out, skid, pointers and
+       read_issued hold. reset is high after edge E+2 and clears everything at E+3, and W is discarded with
+       the rest. No transfer is taken or offered, and the pointer never moves for W. New timing end: the
+       rst_n set_max_delay (clear arcs timed) now also reaches the macro's ren_in through port_enable, a
+       path of 2 gates in the west column. In 1.2 ren_in already depended on port_enable through
+       transfer.
+     - none, holds
+     - none needed
+     - test=main_reset (the review's monitor saw one read not taken followed by rst_n low in that run);
+       side-by-side simulation with 60 rst_n pulses per seed at random phases, no difference in valid
+       or ready
+   * - R9
+     - hresetn alone in mid-traffic holds. The changed modules never see hresetn. table_accept and
+       write_strobe are cleared only by the main reset. So if fabric_in_reset reaches the main side at the
+       edge where write_select is 1, table_accept still rises, and at the next edge the write register
+       samples the held tag and entry (no reset). write_strobe then goes to all four lanes, and the write
+       is performed in all four copies. If fabric_in_reset comes earlier, request_sync clears and the write
+       is performed in none. Routing and counting go on.
+     - none, holds
+     - none needed
+     - test=fabric_reset (PASS on 1.3 RTL)
+   * - R10
+     - A table write beside a counter read holds. Both use held_index. The write register loads held_index
+       and held_entry at the edge after table_accept. That is the edge at which write_acknowledge rises.
+       The next access's start (which reloads held_index for the read) waits for both acknowledges to read
+       idle on hclk. That comes at least 2 clk edges (request_sync falls) and 2 hclk edges later. The read
+       then selects at read_start and never reads held_index again. At 1.1 GHz the clk-side steps are
+       shorter, so the wait states drop. The write reaches the banks 2 edges (1.82 ns) after the load,
+       against the OKAY at least 4 ns after it. The hclk to clk bound follows clk_period (909 ps) in the
+       functional constraints.
+     - none, holds
+     - none needed
+     - test=table_write, test=counters (PASS on 1.3 RTL)
+   * - R11
+     - The parent_out_ready budget holds, and its tightest ends are the ENA pins of u_parent_tx.u_out_gate
+       and u_skid_gate. ready now drives only the last mux before read_pointer (7), read_issued,
+       read_second, out_valid, skid_valid and parent_out_count, plus the OR with reset into the two gate
+       enables. In 1.2 it passed AND, OR, AND and OR. The gate is ICGx1_ASAP7_75t_R, which is RVT by
+       instantiation and dont_touch. Its setup at SS is 57 to 60 ps (LVT ICG 41, LVT scan flop 22 to
+       26), and it is clocked one or two tree stages ahead of its 65 flops. That leaves about
+       329 - 60 - 40 = 230 ps for the port buffer, the west column wire, the select fan-out and 2 gates,
+       against about 80 ps of logic.
+     - low
+     - None needed if msr_fast timing agrees. If it is short, let msr_clock_gate take the cell as a
+       parameter and use an LVT ICG for these two gates. Or fold reset into the register side so that
+       ready is the last gate before ENA.
+     - sign-off timing of msr_fast (port budgets), ends u_parent_tx.u_out_gate and u_skid_gate ENA
+   * - R12
+     - Three mutants of the new transmit lines survive the locked bench and can never be killed.
+       out_free_if_ready = 1 and read_if_ready = read_if_sent both passed backpressure, main_reset, random
+       seeds 1 and 2 and up_merge. read_enable = fifo_read (the 1.2 design) passes by construction. The
+       first two differ only when port_enable = 0 and out_valid = 1, that is in the two cycles after rst_n
+       falls, before reset clears the state. No port and no counter can see them.
+     - low
+     - If the sign-off mutant draw takes one of them, give it as an equivalent mutant with this reason in
+       the run record, because the testbench is locked for the release and cannot get a test for it.
+     - the review's two mutant runs (both survive); sign-off's mutant draws of the release (run
+       record Mutants of release 1.3)
+   * - R13
+     - The Vt plan names four classes and leaves cells outside all of them, so it is not yet a plan.
+       "Flops LVT only" is enforced only by the synthesis dont_use (``DFF*``, ``DHL*``, ``DLL*`` in RVT and SLVT) and
+       by the scan swap keeping the suffix. The layout's dont_use bars ``SDF*`` and ``ICG*`` but not ``DFF*``, so
+       nothing in the layout flow stops repair from moving the 8 non-scan reset synchronizer flops to
+       another Vt. The scan stitch inserts
+       lockup latches as DLLx1_ASAP7_75t_R and chain buffers as BUFx2_ASAP7_75t_R. About 330 clock gates
+       (192 egress, 64 ingress, 56 counters, 19 parent and AHB) are ICGx1_ASAP7_75t_R, fixed and dont_touch, and they sit on the port enable paths of R11. The
+       hclk delay chain (up to 40 BUFx2_ASAP7_75t_SL) is used as hold delay but falls under the clock-tree
+       class.
+     - low
+     - Write the plan as a table with every class, its Vt, the script or setting that sets it and the
+       check that holds it. The classes are flops, latches, clock gates, clock buffers and the hclk delay
+       chain, port buffers, logic, and repair and ECO hold buffers. Bar ``DFF*_R`` and ``DFF*_SL`` in the layout
+       too, or state the exception.
+     - The Vt plan in the specification (Speed grade) is now a table of every class, its threshold and
+       what sets it, with the counts of the release layout. No check holds a class to its threshold
+       (open item); make slvt holds the share.
+   * - R14
+     - "Hold padding never SLVT" is enforced only for pad_hold_ends, which names BUFx2_ASAP7_75t_R. The
+       hold repairs of the flow and of the ECO (repair_timing -hold in func and shift) choose their own
+       buffer from every unbarred buffer in the three libraries. No setting bars SLVT there, and no check
+       reads the masters of the ``hold*`` and ``eco_hold*`` instances, so an SLVT hold buffer passes unseen.
+       make slvt counts only the total share.
+     - low
+     - Bar ``*_ASAP7_75t_SL`` buffers around the hold repairs (setting it and clearing it afterwards), or give
+       the hold buffer explicitly. Add a check that fails on an SLVT master among the hold and eco_hold
+       instances.
+     - In the release layout all 3,342 hold buffers are RVT (specification, Speed grade). No check
+       fails on an SLVT hold buffer (open item).
+   * - R15
+     - The SLVT share is measured and not held. make slvt runs only inside make signoff (own checks, on
+       the synthesized netlist and the post-ECO msr_final.def). make ci runs synthesis and placement but
+       not slvt, and no step states what is done when a share goes over. The 1.2 figure (5.3%) leaves
+       room, but at 1.1 GHz the share is unmeasured until the first sign-off.
+     - low
+     - Run make slvt in ci after synthesis and after placement, with SLVT_INPUTS set to those two files.
+       Write the action if it fails, for example power recovery back to LVT on ends with positive slack
+       before any repair at a tighter target.
+     - make slvt now runs in CI at placement as well as in make signoff; the action above is in the
+       specification's Vt plan
+   * - R16
+     - The documents read at 1.0 GHz only where the grade changes what is seen. The interface gives clk as
+       1.0 GHz in the ports table and "clk (1.0 ns)" in the external delay table. The specification's
+       counter wrap time (about 1.07 s) is about 0.98 s at 1.1 GHz. The specification's parity share
+       ("about 200 ps ... goes to parity") was written against 400 ps and is now most of the 330 ps.
+     - minor
+     - Give both grades' clk period in the interface tables. Give the wrap time and the parent port
+       margin for 1.1 GHz once, in the specification's Speed grade section.
+     - The interface gives both clocks and the wrap times; the specification's Speed grade section
+       derives the parent link's 329 ps inside the block.
+   * - R17
+     - Hold ECO beside the egress queue regions holds by reading. ECO buffers (``eco_hold*``) belong to no
+       module; the egress regions are inclusive, so they may stand in the boxes or in the 2.16 um strips
+       around them, and they stay out of the exclusive parent link regions. The pin that pad_hold_ends picks on a port path is after the fork. The port buffer's
+       input carries the worst slack of all paths from the port, and on a tie the last pin (the register's
+       D) wins, so the parity path to ready_q is never padded. Port nets are dont-touch from the clock
+       tree step on, so the repairs cannot pad them either. Functional port hold is cut in shift, so the
+       shift repair cannot pad port paths.
+     - none, holds
+     - none needed
+     - check_placement in the ECO, make check_stations on msr_final.def, sign-off hold at the fast corner
+       for msr and msr_fast

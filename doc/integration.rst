@@ -47,7 +47,7 @@ core ``k`` of the south row under child link ``8 + k``, each core's link pins fa
 Clocks
 ------
 
-``clk`` (1.0 GHz) enters at the southwest corner and ``hclk`` (500 MHz, asynchronous to ``clk``)
+``clk`` (1.0 GHz, or 1.1 GHz in the speed grade) enters at the southwest corner and ``hclk`` (500 MHz, asynchronous to ``clk``)
 on the west edge. The block's own trees bring both to their registers. ``hclk`` is delayed at
 its port to about the insertion of ``clk``, so that scan shift, which times both clocks together,
 needs no hold delay between them. Insertion from the clock pin to the registers and SRAMs, from
@@ -179,8 +179,9 @@ Limits of the views and estimates
 * The model writer leaves out path exceptions with ``-through``, so the Liberty holds each reset
   path to the ports as a combinational arc without its bound. The bounds stand in
   ``msr_reset_bounds.sdc``, written from the functional constraints on the block's pins: from
-  ``rst_n`` to the link ready and valid outputs within 1,000 ps, and from ``hresetn`` to the
-  AHB-Lite outputs within 3,000 ps, both without clock latency. A top reads it with
+  ``rst_n`` to the link ready and valid outputs within one ``clk`` period (909 ps in the views of
+  1.3), and from ``hresetn`` to the AHB-Lite outputs within 3,000 ps, both without clock latency.
+  A top reads it with
   ``msr_instance`` set to the block's instance name.
 * ``make check_views`` compares 13 ports (setup and hold at inputs, latest and earliest clock to
   output at outputs) and 5 reset paths with the layout at SS, TT and FF, within 2 ps. The layout
@@ -257,3 +258,28 @@ layout and abstract are checked against a table of 1.0's pins generated from its
 the clock tree and the scan chains are built anew, so the chain file and the Liberty views of 1.2
 replace those of 1.1. What the Liberty views of 1.2 model, and what they leave out, is given under
 Limits of the views.
+
+
+From release 1.2 to 1.3
+-----------------------
+
+Release 1.3 is the speed grade: one new layout from RTL, closed with the main clock at 1.1 GHz
+(909 ps) at SS and signed off both at that period (level ``msr_fast``) and at 1.0 GHz (level
+``msr``). A chip may clock it at either.
+
+* Nothing changes at the pins. The outline, the pins, their layers and their order are those of
+  1.0, checked against the table of 1.0's pins (``make check_pins``).
+* The ports behave as in 1.2 in every cycle: latency, throughput, the ready rules and the counters
+  are unchanged. While a valid output is low, its data outputs are unspecified. After a main
+  reset ``parent_out_data`` may now show another stale word than 1.2 did while
+  ``parent_out_valid`` is 0, because the parent transmit buffer is read whenever a ready input
+  would let the read be taken (specification, Speed grade).
+* The port budgets keep their values in ns (400 ps on the child links, 550 ps on the parent link,
+  1.0 ns on AHB-Lite). At 1.1 GHz the parent link thus leaves about 330 ps inside the block, and
+  the chip's side of the link must meet its 550 ps at the pins.
+* The views are written for the grade: the SDC of each mode with ``clk`` at 909 ps, the Liberty at
+  SS, TT and FF with the sign-off derates, and the reset bounds of one 909 ps period from ``rst_n``
+  to the link outputs. A chip at 1.0 GHz reads the same Liberty with its own clock; the block's
+  paths then have the slack that the ``msr`` level reports.
+* The placement, the clock tree, the scan chains and the hold repair are new, so the chain file,
+  the netlists and the views of 1.3 replace those of 1.2.

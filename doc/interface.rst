@@ -9,7 +9,8 @@ it is the reference for the testbench. How the block works inside is described i
 specification. The event and entry formats and the routing rules are in the specification,
 section Events and table entries.
 
-There are two clocks. The main clock ``clk`` runs at 1.0 GHz and clocks all links. The fabric
+There are two clocks. The main clock ``clk`` runs at 1.0 GHz, or at 1.1 GHz in the speed grade
+of release 1.3, and clocks all links. The fabric
 clock ``hclk`` runs at 500 MHz, is asynchronous to ``clk`` and clocks the AHB-Lite slave. Each
 clock has its own active-low reset.
 
@@ -37,7 +38,7 @@ the valid and ready ports. Slot 0 of the parent link is bits 31:0 and slot 1 bit
      - in
      - 1
      -
-     - Main clock, 1.0 GHz
+     - Main clock, 1.0 GHz (1.1 GHz in the speed grade)
    * - ``rst_n``
      - in
      - 1
@@ -236,7 +237,9 @@ valid and ready are both high. The block's ready outputs come from registers and
 the valid input of the same cycle. A source may raise or drop valid at any time, and only the
 edge at which both are high counts. When the block raises one of its own valid outputs, it holds
 valid high and the data unchanged until the transfer. Only the assertion of ``rst_n`` ends such an
-offer early. The block never waits for ready before raising valid.
+offer early. The block never waits for ready before raising valid. While one of the block's valid
+outputs is low, its data outputs are unspecified and may change in any cycle, also during and
+after a reset.
 
 **Child inputs.** Each child has a four-entry ingress queue, which holds good events only (see
 Events with bad parity below). ``child_in_ready[i]`` is high in a cycle exactly when the ingress
@@ -527,7 +530,9 @@ counters.
      - 0
      - Lookups in lane ``L`` whose entry failed its check bits
 
-The counters are 32 bits wide, wrap, and is cleared by the main reset only. In one cycle
+The counters are 32 bits wide, wrap, and are cleared by the main reset only. A counter that rises
+by 1 every cycle wraps after about 4.3 s at 1.0 GHz and 3.9 s at 1.1 GHz, one that rises by 4 after
+a quarter of that. In one cycle
 ``CHILD_DROP[i]`` and ``UP_DROP`` can rise by up to 4, ``PARENT_IN``, ``PARENT_PARITY`` and
 ``PARENT_OUT`` by up to 2, and the others by 1. A lookup of a child event with the header
 up bit set is not looked up (no bank is read and no check is made), so it is not counted in

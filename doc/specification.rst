@@ -720,3 +720,92 @@ delay of 0 is closed by repair at the FF corner.
 
 **Threshold voltage.** SLVT is used for the clock trunk and for repair of the worst paths, and is
 held to 28% of cells. LVT is not restricted.
+
+
+Speed grade
+-----------
+
+Release 1.3 adds a faster bin of the same block: the main clock at 1.1 GHz, a period of 909 ps at
+SS (0.63 V, 100 C) with 5% on-chip variation early and late. It is one layout, signed off twice:
+at the limits above (level ``msr``, 1.0 GHz) and at the grade's limits (level ``msr_fast``). The
+grade changes nothing at the ports: the outline, pins and pin order of release 1.0, and the same
+behaviour in every cycle, so latency stays at 5, 9 and 9 cycles and throughput at 4.00 lookups and
+1.00 child events a cycle.
+
+**What does not change.** Clock uncertainty stays at 30 ps (setup) and 8 ps (hold) on ``clk`` and
+60 ps and 8 ps on ``hclk``; ``hclk`` stays at 500 MHz and scan shift at 100 MHz. The port budgets
+keep their values in ns: 400 ps outside on the child links, 550 ps on the parent link and 1.0 ns
+on AHB-Lite. Insertion stays at most 350 ps and skew at most 80 ps at every corner, static drop
+at most 2% on each rail, SLVT at most 28% of the cells, every long bus at least 80% on its layer
+pair, the stations in their planned parts, global routing without overflow, and the die within
+its area. The macro power rises with the clock, to 3.3 mW a bank and 4.4 mW a parent buffer at
+full rate, for the drop analysis.
+
+**Budget inside the block.** A port's budget counts from the mean clock arrival at the registers.
+An input then has the period less its outside delay and the setup uncertainty: 909 - 550 - 30 =
+329 ps on the parent link and 909 - 400 - 30 = 479 ps on a child link (450 and 570 ps at 1.0 GHz).
+Of the parent link's 329 ps, about 30 ps go to the capture flop's setup, about 30 ps to the 5%
+derates, since the reference is the mean arrival counted late and the capture clock is counted
+early (5% of about 290 ps each way), about 30 ps to the input buffer and about 150 ps to two
+parity trees of four XOR2 levels in LVT, which leaves about 90 ps for wire, the last select and
+any hold delay. An output has the same 329 ps for clock to output (about 100 ps), the
+``port_enable`` gate and the output buffer. The parent link's logic therefore sits in the west
+column beside its pins, the port inputs reach their registers through the last select only
+(below), and hold on these inputs, whose minimum outside delay is 0, must be padded on the short
+branch of a port, never on the buffer that the long branch shares.
+
+**RTL for the grade.** Each late port input selects only at the last multiplexer before its
+register, the next states for both of its values being built from registers:
+``parent_out_ready`` in the parent transmit path (read pointer, read flags, the output and skid
+clock gate enables), the parity and valid bits of the parent word in the ready rule at 63 words,
+and the parity and valid bit of a child event in the ingress occupancy. The parent transmit
+buffer is read whenever a ready input would let the read be taken, so that ``parent_out_ready``
+reaches no pin of the macro: a read that is not taken leaves the read pointer where it is, the
+same word is read again, and the output and skid registers load the buffer's word only in the
+cycle after a read that was taken. While the link is stalled with a word shown, the buffer is
+read every cycle; its power estimate already assumes a read every cycle. The RTL freeze of the
+grade keeps egress depth 11 and the outline of release 1.0.
+
+**Threshold voltage plan.** The share of SLVT cells was 5.3% of the 28% allowed in release 1.2,
+and the grade does not swap cells wholesale. Every class of cell has its threshold set in one
+place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Class
+     - Threshold
+     - Set by
+   * - Scan flops
+     - RVT
+     - the scan swap after the floorplan (``SDFHx1``, the kit's scan flop); synthesis maps the
+       registers to LVT flops first, so that its timing is near the layout's
+   * - Flops without a scan twin (reset synchronizers)
+     - LVT, SLVT by repair
+     - synthesis (no RVT or SLVT flop); the layout's repair may size them to SLVT
+   * - Clock tree buffers, ``hclk`` delay chain
+     - SLVT
+     - the tree builder's buffer list and the clock tree script; the tree stays near 300 ps at SS
+   * - Clock gates, scan lockup latch
+     - RVT
+     - the RTL instance (``ICGx1``) and the scan stitch (``DLLx1``)
+   * - Logic, port and repeater buffers
+     - LVT, RVT or SLVT
+     - synthesis and timing repair, by slack at the slow corner
+   * - Hold buffers
+     - RVT or LVT
+     - the flow's hold repair, by delay; the hold ECO pads with RVT ``BUFx2`` only
+
+SLVT thus goes where the slow corner is short of slack, which at 1.1 GHz are the port input paths
+(parity trees and last selects of the parent and child links), the lane result bus to the far
+egress queues and the counter read, besides the clock tree. SLVT is never used to pad hold, where
+it would only cost leakage.
+
+The share is measured, not assumed: ``make slvt`` reads the synthesized netlist and the placed or
+routed layout and fails above 28%. It runs in continuous integration at placement and in the
+sign-off run on the routed layout. A share above half the limit is looked at class by class
+before release, and leakage is recovered on ends with slack to spare before a tighter target is
+repaired. The routed layout of release 1.3 has 1,042 SLVT clock tree cells, 12,899 RVT scan flops,
+174 LVT and 7 SLVT flops without scan, 331 RVT clock gates, one RVT lockup latch and 3,342 hold
+buffers, all RVT (layout of commit 88f3e03).
