@@ -62,3 +62,12 @@ release-1-2,2026-12-22,63810b4,sign-off (1.2),44.8,0.0,10.1,0,0,10087.3,60767,"m
 release-1-2-bars,2026-12-22,63810b4,sign-off (1.2),44.8,0.0,10.1,0,0,10087.3,60767,"signoff run signoff/msr.toml --release on the release build: SIGNOFF PASS, 29 passed, record 21 of 21"
 ci-63810b4,2026-12-22,63810b4,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 24m33s, beside two release runs"
 ci-f15969b,2026-12-22,f15969b,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 22m57s, sign-off bench check 770 s of it"
+grade-baseline,2026-12-22,63810b4,sign-off timing at 909 ps (layout of 1.2),-46.2,-5612,12.8,,,,60767,"routed layout of 1.2 timed at the grade's limits: 348 setup ends and one output miss at SS; TT +62.4, FF +114.9"
+grade-1-2-rtl,2026-12-22,7a4b383,sign-off timing at 909 ps,30.8,0.0,-20.1,0,,,,"1.2 RTL synthesized and laid out at 909 ps (working tree of 7a4b383 with the period in the constraints); hold misses at ready_q from parent_in_valid[1]"
+grade-e3,2026-12-22,7a4b383,sign-off timing at 909 ps,-0.5,-0.5,-49.9,,,,,"late port inputs select last; ECO functional hold round (working tree); 5 child data ports lost their buffers"
+grade-e3b,2026-12-22,7a4b383,sign-off timing at 909 ps,11.7,0.0,-9.2,,,,,"ECO hold repair with 20 ps setup margin and pad_hold_ends (18 buffers); buffer read enable and ready_q left (working tree)"
+grade-e4,2026-12-22,7a4b383,sign-off timing at 909 ps,-67.0,-10210,-5.2,,,,,"buffer read enable off parent_out_ready; all port nets dont_touch; exclusive egress regions; shift hold -78.6 at scan_in (working tree)"
+egress-x2,2026-12-22,7a4b383,sign-off timing at 909 ps,16.0,0.0,-50.1,,,,,"1.2 RTL and flow, exclusive egress regions (working tree); stations 119 of 119 at placement"
+egress-v2,2026-12-22,88f3e03,sign-off timing at 909 ps,-19.1,-434,-6.7,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=EXCLUSIVE; tree skew 76.6 ps by the builder"
+egress-v3,2026-12-22,88f3e03,sign-off timing at 909 ps,25.4,0.0,5.5,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=none; stations 119 of 119 by the placer's choice"
+egress-v1,2026-12-22,88f3e03,sign-off timing at 909 ps,23.1,0.0,8.5,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=INCLUSIVE; stations 119 of 119; routed DEF MD5 2c04dc31 at five and eight threads"
