@@ -61,6 +61,15 @@ if {$side eq "database"} {
 if {$side eq "database"} {
   read_sdc $::env(MSR_SDC)
 } else {
+  # The main clock's period is the SDC's default or the value that MSR_CLK_PERIOD gives it.
+  set source [open $::env(MSR_SDC)]
+  set text [read $source]
+  close $source
+  if {[info exists ::env(MSR_CLK_PERIOD)]} {
+    set clk_period $::env(MSR_CLK_PERIOD)
+  } elseif {![regexp {\}\s*else\s*\{\s*set\s+clk_period\s+([0-9.]+)\s*\}} $text -> clk_period]} {
+    error "default clk_period not read from $::env(MSR_SDC)"
+  }
   set source [open $::env(MSR_SDC)]
   while {[gets $source line] >= 0} {
     if {[regexp {^(create_clock|set_load) } $line]} {
