@@ -63,7 +63,9 @@ FF         153 to 206 ps       184 to 192 ps
 
 ``make check_clock_tree`` measures ``clk`` on the extracted layout at 307 ps of insertion and 64 ps
 of skew at SS, against the specification's 350 ps and 80 ps; the SRAM clock pins are the earliest
-sinks (243 to 277 ps at SS). The Liberty views carry the 5% derates in these paths too, so they
+sinks (243 to 277 ps at SS). On the layout of release 1.3 it measures 305.2 ps and 71.9 ps at SS
+(SRAM clock pins 233 to 259 ps), 232.7 and 52.4 ps at TT, and 196.2 and 43.0 ps at FF; the table
+above is that of the layout route-tree. The Liberty views carry the 5% derates in these paths too, so they
 give ``clk`` 216 to 321 ps at SS (see Limits of the views).
 
 
@@ -281,5 +283,9 @@ Release 1.3 is the speed grade: one new layout from RTL, closed with the main cl
   SS, TT and FF with the sign-off derates, and the reset bounds of one 909 ps period from ``rst_n``
   to the link outputs. A chip at 1.0 GHz reads the same Liberty with its own clock; the block's
   paths then have the slack that the ``msr`` level reports.
+* Power and static drop are signed off at 1.0 GHz (128.5 mW, 1.63% on VDD and 1.06% on VSS, the
+  block's own share). At 1.1 GHz sign-off could not compute them from the testbench of 1.2
+  (README, Open items); scaled by the clock and the grade's macro power they are about 140 mW and
+  1.8% and 1.2%, estimates.
 * The placement, the clock tree, the scan chains and the hold repair are new, so the chain file,
   the netlists and the views of 1.3 replace those of 1.2.
