@@ -71,3 +71,4 @@ egress-x2,2026-12-22,7a4b383,sign-off timing at 909 ps,16.0,0.0,-50.1,,,,,"1.2 R
 egress-v2,2026-12-22,88f3e03,sign-off timing at 909 ps,-19.1,-434,-6.7,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=EXCLUSIVE; tree skew 76.6 ps by the builder"
 egress-v3,2026-12-22,88f3e03,sign-off timing at 909 ps,25.4,0.0,5.5,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=none; stations 119 of 119 by the placer's choice"
 egress-v1,2026-12-22,88f3e03,sign-off timing at 909 ps,23.1,0.0,8.5,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=INCLUSIVE; stations 119 of 119; routed DEF MD5 2c04dc31 at five and eight threads"
+release-1-3,2026-12-22,ead7d13,release run,23.1,0.0,8.5,none,,,61454,"make signoff SIGNOFF_BARS=--release on a clean clone, empty HOME, eight threads, 69m07s: msr SIGNOFF PASS (28 passed), msr_fast SIGNOFF OPEN (25 passed; open: power, ir), every own check passed; setup at 1.0 GHz +114.1 ps; routed DEF MD5 2c04dc31"
