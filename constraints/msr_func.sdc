@@ -14,7 +14,15 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Fabric clock
-create_clock -name hclk -period 2000 [get_ports hclk]
+# 500 MHz. The speed grade's power workload runs hclk at twice the main clock's period, and its
+# sign-off mode times the layout there with MSR_HCLK_PERIOD (ps) set to match. The bound on the
+# crossings into hclk follows it.
+if {[info exists ::env(MSR_HCLK_PERIOD)]} {
+    set hclk_period $::env(MSR_HCLK_PERIOD)
+} else {
+    set hclk_period 2000
+}
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
@@ -75,7 +83,7 @@ set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 # is held stable until the synchronized request has been seen. The clocks have no phase
 # relation, so each path between them is bounded by one period of the receiving clock and its
 # hold check is cut.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

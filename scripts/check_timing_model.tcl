@@ -70,6 +70,12 @@ if {$side eq "database"} {
   } elseif {![regexp {\}\s*else\s*\{\s*set\s+clk_period\s+([0-9.]+)\s*\}} $text -> clk_period]} {
     error "default clk_period not read from $::env(MSR_SDC)"
   }
+  # So is the fabric clock's, with MSR_HCLK_PERIOD.
+  if {[info exists ::env(MSR_HCLK_PERIOD)]} {
+    set hclk_period $::env(MSR_HCLK_PERIOD)
+  } elseif {![regexp {\}\s*else\s*\{\s*set\s+hclk_period\s+([0-9.]+)\s*\}} $text -> hclk_period]} {
+    error "default hclk_period not read from $::env(MSR_SDC)"
+  }
   set source [open $::env(MSR_SDC)]
   while {[gets $source line] >= 0} {
     if {[regexp {^(create_clock|set_load) } $line]} {
