@@ -217,11 +217,10 @@ own_checks:
 # 1.0 GHz and msr_fast at the speed grade's 1.1 GHz. SIGNOFF_BARS is --record while working, and
 # --release for a release, whose figures must then lie within the record. A level named in
 # SIGNOFF_OPEN_LEVELS has items open in tb/pending: the release bars fail any open item, so it runs
-# with --record, and its verdict may be OPEN. msr_fast is open on its power workload, which the
-# locked testbench cannot run at 909 ps (README, Open items).
+# with --record, and its verdict may be OPEN. No level has an open item now.
 SIGNOFF_LEVELS := msr msr_fast
 SIGNOFF_BARS ?= --record
-SIGNOFF_OPEN_LEVELS ?= msr_fast
+SIGNOFF_OPEN_LEVELS ?=
 
 signoff: gds
 	rm -f $(SIGNOFF_DIR).failed $(SIGNOFF_DIR).verdicts
