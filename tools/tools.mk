@@ -14,6 +14,10 @@ LINT = gatesyn lint --rules chip --portable --top msr \
 # Testbench runs of design.json in the simulator
 BENCH = python3 tools/bench.py --threads $(THREADS)
 
+# The same runs with the assertion checker bound, for tests/assertions.mk
+ASSERTION_SIMULATE = poppy sim --timescale 1ns/1ps --top msr_tb --threads $(THREADS) --build-threads $(THREADS) \
+  --cache $(ASSERTION_CACHE) $(addprefix -v ,$(ASSERTION_MODELS))
+
 # Router, for the floorplan and placement of flow/flow.mk
 OPENROAD_EXE := $(shell command -v laypnr)
 
