@@ -107,6 +107,8 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) parity_drop
+	$(MAKE) assertions
+	$(MAKE) assertions_negative
 
 # Control outputs known after reset
 # The testbench starts from X in four states, on the RTL and on the netlist with the kit's cell
@@ -193,6 +195,9 @@ parity_drop: $(PARITY_DROP_DESIGN)
 
 # Clock gating of the counters, on the RTL and the netlists
 include tests/clock_gates.mk
+
+# Assertions on the parent buffers, bound into the RTL
+include tests/assertions.mk
 
 # Whole sign-off, and the project's own checks beside it
 # Every check runs, and the target fails at the end if any of them failed.
