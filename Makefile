@@ -103,6 +103,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) slvt
+	$(MAKE) vt_classes VT_INPUT=$(PLACED_DEF)
 	$(MAKE) detail_place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -149,6 +150,43 @@ SLVT_INPUTS ?= $(SYNTHESIZED_NETLIST) $(or $(call newest_def,build/place*),$(cal
 
 slvt: $(filter $(SYNTHESIZED_NETLIST),$(SLVT_INPUTS))
 	python3 scripts/slvt_share.py $(SLVT_INPUTS)
+
+# Threshold of every cell against its class in the Vt plan
+# The check has no prerequisite, so that it never starts the flow: a missing layout fails it.
+VT_INPUT ?= $(ROUTE_DIR)/msr_final.def
+VT_DIR := $(BUILD)/vt_classes
+VT_NEGATIVE_DIR := $(BUILD)/vt_negative
+VT_CHECK = python3 scripts/vt_classes.py
+
+.PHONY: vt_classes vt_classes_negative
+
+vt_classes:
+	@mkdir -p $(VT_DIR)
+	$(VT_CHECK) $(VT_INPUT) --report $(VT_DIR)/$(notdir $(basename $(VT_INPUT))).txt
+
+# The check must fail on a copy of the routed layout with one SLVT hold buffer and one LVT clock
+# gate, on exactly those two cells beyond what it lists for the layout itself, and on a copy cut
+# in half. The layout can have cells off the plan of its own, so the two listings are compared.
+vt_classes_negative:
+	@mkdir -p $(VT_NEGATIVE_DIR)
+	sed -f tests/cases/vt_classes_planted.sed $(VT_INPUT) > $(VT_NEGATIVE_DIR)/planted.def
+	diff $(VT_INPUT) $(VT_NEGATIVE_DIR)/planted.def | sed -n 's/^> *- \([^ ]*\) .*/\1/p' | sort > $(VT_NEGATIVE_DIR)/planted_cells.txt
+	test "$$(wc -l < $(VT_NEGATIVE_DIR)/planted_cells.txt)" = 2
+	$(VT_CHECK) $(VT_INPUT) --report $(VT_NEGATIVE_DIR)/layout.txt > $(VT_NEGATIVE_DIR)/layout.log; \
+	  tail -1 $(VT_NEGATIVE_DIR)/layout.log | grep -E '^(PASS|FAIL)  [0-9]'
+	! $(VT_CHECK) $(VT_NEGATIVE_DIR)/planted.def --report $(VT_NEGATIVE_DIR)/planted.txt > $(VT_NEGATIVE_DIR)/planted.log
+	tail -1 $(VT_NEGATIVE_DIR)/planted.log
+	comm -13 <(sort $(VT_NEGATIVE_DIR)/layout.txt) <(sort $(VT_NEGATIVE_DIR)/planted.txt) | tee $(VT_NEGATIVE_DIR)/added.txt
+	comm -23 <(sort $(VT_NEGATIVE_DIR)/layout.txt) <(sort $(VT_NEGATIVE_DIR)/planted.txt) > $(VT_NEGATIVE_DIR)/lost.txt
+	test ! -s $(VT_NEGATIVE_DIR)/lost.txt
+	test "$$(wc -l < $(VT_NEGATIVE_DIR)/added.txt)" = 2
+	grep -q '^FAIL  hold buffers: hold[0-9]* BUFx2_ASAP7_75t_SL is SLVT, planned RVT or LVT$$' $(VT_NEGATIVE_DIR)/added.txt
+	grep -q '^FAIL  clock gates: [^ ]* ICGx1_ASAP7_75t_L is LVT, planned RVT$$' $(VT_NEGATIVE_DIR)/added.txt
+	sed 's/^FAIL  [^:]*: \([^ ]*\) .*/\1/' $(VT_NEGATIVE_DIR)/added.txt | sort | cmp - $(VT_NEGATIVE_DIR)/planted_cells.txt
+	head -c $$(( $$(stat -c %s $(VT_INPUT)) / 2 )) $(VT_INPUT) > $(VT_NEGATIVE_DIR)/truncated.def
+	! $(VT_CHECK) $(VT_NEGATIVE_DIR)/truncated.def > $(VT_NEGATIVE_DIR)/truncated.log
+	grep '^FAIL  cannot read ' $(VT_NEGATIVE_DIR)/truncated.log
+	@echo "vt_classes failed on the planted cells and on the truncated layout, as it must"
 
 # Scan shift through every chain
 # The placed netlist by default, or another one of the same layout as SCAN_NETLIST. The chain
@@ -204,8 +242,8 @@ include tests/assertions.mk
 .PHONY: signoff own_checks
 
 SIGNOFF_DIR := $(BUILD)/signoff
-OWN_CHECKS := scan_sim check_clock_tree check_bus_layers slvt xcheck clock_gates check_views hold_report \
-  equivalence parity_drop check_stations check_pins check_global_route
+OWN_CHECKS := scan_sim check_clock_tree check_bus_layers slvt vt_classes xcheck clock_gates check_views hold_report \
+  equivalence parity_drop assertions check_stations check_pins check_global_route
 OWN_CHECK_VARS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
   SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def" \
   HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ROUTE_DIR)/msr_final.spef HOLD_SDC=constraints/msr_func.sdc \
