@@ -454,8 +454,10 @@ R17, numbered as the reviewer gave them:
        table writes are one cycle apart. Add an RTL assertion fifo_count <= 63 beside the ingress grant
        assertion. Keep the comparison, because a scheduler that could block two reads in a row would
        reach 64.
-     - none: the assertion is not in the RTL of 1.3, which was frozen for the release run before
-       this finding was taken up (open item)
+     - ``make assertions``: a checker bound into the RTL from ``tests/msr_assertions.sv`` (the RTL
+       of 1.3 was frozen before this finding), in every bench run and the drop run (largest count
+       63, in ``test=table_write`` and ``test=parity_drop``); it fires on the bad case
+       ``tests/cases/assert_rx_count_64.sed`` (``make assertions_negative``)
    * - R3
      - The msr_parent_rx and msr_ingress_queue edits change the text and not the logic. The old
        if/else into ready_q and filled_next is the same Boolean function as the new
@@ -514,9 +516,10 @@ R17, numbered as the reviewer gave them:
        Same-address ren/wen cycles: none in any seed of the side-by-side simulation, nor in the seven bench runs under the review's monitor.
      - none, holds
      - none needed
-     - the review's monitor (no same-address cycle in any run); an RTL assertion
-       !(read_if_ready & fifo_write & read_pointer[5:0] == write_pointer[5:0]) would keep it, and is
-       not in the RTL of 1.3 (open item)
+     - the review's monitor (no same-address cycle in any run); ``make assertions`` binds
+       !(read_if_ready & fifo_write & read_pointer[5:0] == write_pointer[5:0]) into the RTL from
+       ``tests/msr_assertions.sv`` in every bench run, and it fires on the bad case
+       ``tests/cases/assert_tx_same_address.sed``
    * - R7
      - One port difference from 1.2. parent_out_data shows a different stale word while parent_out_valid
        is 0 after a main reset. During reset out_enable is 1 (reset term), and the output register loads
@@ -606,9 +609,12 @@ R17, numbered as the reviewer gave them:
        check that holds it. The classes are flops, latches, clock gates, clock buffers and the hclk delay
        chain, port buffers, logic, and repair and ECO hold buffers. Bar ``DFF*_R`` and ``DFF*_SL`` in the layout
        too, or state the exception.
-     - The Vt plan in the specification (Speed grade) is now a table of every class, its threshold and
-       what sets it, with the counts of the release layout. No check holds a class to its threshold
-       (open item); make slvt holds the share.
+     - The Vt plan in the specification (Speed grade) is a table of every class, its threshold and
+       what sets it, with the counts of the release layout. ``make vt_classes`` holds each class to
+       its threshold on the placed and the routed layout (CI and sign-off run), and fails on the
+       planted case ``tests/cases/vt_classes_planted.sed``. Its first run showed 176 scan flops off
+       the RVT that the table then gave them, set by the repair at the floorplan, and the table now
+       gives flops the threshold of that repair. make slvt holds the share.
    * - R14
      - "Hold padding never SLVT" is enforced only for pad_hold_ends, which names BUFx2_ASAP7_75t_R. The
        hold repairs of the flow and of the ECO (repair_timing -hold in func and shift) choose their own
@@ -619,8 +625,9 @@ R17, numbered as the reviewer gave them:
      - Bar ``*_ASAP7_75t_SL`` buffers around the hold repairs (setting it and clearing it afterwards), or give
        the hold buffer explicitly. Add a check that fails on an SLVT master among the hold and eco_hold
        instances.
-     - In the release layout all 3,342 hold buffers are RVT (specification, Speed grade). No check
-       fails on an SLVT hold buffer (open item).
+     - In the release layout all 3,342 hold buffers are RVT (specification, Speed grade).
+       ``make vt_classes`` fails on an SLVT hold buffer (seen on the planted case). No setting bars
+       SLVT from the hold repairs, so the check is what holds it.
    * - R15
      - The SLVT share is measured and not held. make slvt runs only inside make signoff (own checks, on
        the synthesized netlist and the post-ECO msr_final.def). make ci runs synthesis and placement but

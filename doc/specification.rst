@@ -781,12 +781,13 @@ place:
      - Threshold
      - Set by
    * - Scan flops
-     - RVT
-     - the scan swap after the floorplan (``SDFHx1``, the kit's scan flop); synthesis maps the
-       registers to LVT flops first, so that its timing is near the layout's
+     - RVT, LVT or SLVT
+     - synthesis maps the registers to LVT flops, so that its timing is near the layout's; timing
+       repair at the floorplan then sets each flop by slack at the slow corner (most to RVT), and
+       the scan swap keeps that threshold (``SDFHx1``, the kit's scan flop)
    * - Flops without a scan twin (reset synchronizers)
-     - LVT, SLVT by repair
-     - synthesis (no RVT or SLVT flop); the layout's repair may size them to SLVT
+     - RVT, LVT or SLVT
+     - synthesis (LVT) and the same repair at the floorplan
    * - Clock tree buffers, ``hclk`` delay chain
      - SLVT
      - the tree builder's buffer list and the clock tree script; the tree stays near 300 ps at SS
@@ -806,9 +807,61 @@ egress queues and the counter read, besides the clock tree. SLVT is never used t
 it would only cost leakage.
 
 The share is measured, not assumed: ``make slvt`` reads the synthesized netlist and the placed or
-routed layout and fails above 28%. It runs in continuous integration at placement and in the
-sign-off run on the routed layout. A share above half the limit is looked at class by class
-before release, and leakage is recovered on ends with slack to spare before a tighter target is
-repaired. The routed layout of release 1.3 has 1,042 SLVT clock tree cells, 12,899 RVT scan flops,
-174 LVT and 7 SLVT flops without scan, 331 RVT clock gates, one RVT lockup latch and 3,342 hold
-buffers, all RVT (layout of commit 88f3e03).
+routed layout and fails above 28%. ``make vt_classes`` sorts every cell of the placed or routed
+layout into the classes of the table (the clock network is traced from ``clk`` and ``hclk``) and
+fails on a cell whose threshold the table does not give its class, such as an SLVT hold buffer or
+an LVT clock gate. Both run in continuous integration at placement and in the sign-off run on the
+routed layout. A share above half the limit is looked at class by class before release, and
+leakage is recovered on ends with slack to spare before a tighter target is repaired.
+
+The routed layout of release 1.3 (routed DEF MD5 2c04dc31) has these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - RVT
+     - LVT
+     - SLVT
+     - Total
+   * - Scan flops
+     - 12,896
+     - 171
+     - 5
+     - 13,072
+   * - Flops without a scan twin
+     - 3
+     - 3
+     - 2
+     - 8
+   * - Clock tree buffers, ``hclk`` delay chain
+     - 0
+     - 0
+     - 1,042
+     - 1,042
+   * - Clock gates
+     - 331
+     - 0
+     - 0
+     - 331
+   * - Scan lockup latch
+     - 1
+     - 0
+     - 0
+     - 1
+   * - Hold buffers
+     - 3,342
+     - 0
+     - 0
+     - 3,342
+   * - Logic, port and repeater buffers
+     - 34,892
+     - 6,086
+     - 2,680
+     - 43,658
+
+The 176 scan flops off RVT sit on the port paths of the parent link (72 in the receive path, 4 in
+the transmit path), in the AHB-Lite slave (82) and in the counters (18). An earlier version of this
+table gave every scan flop as RVT and counted flops by threshold only; the class check showed
+that the repair at the floorplan chooses the flops' threshold.
