@@ -283,9 +283,9 @@ Release 1.3 is the speed grade: one new layout from RTL, closed with the main cl
   SS, TT and FF with the sign-off derates, and the reset bounds of one 909 ps period from ``rst_n``
   to the link outputs. A chip at 1.0 GHz reads the same Liberty with its own clock; the block's
   paths then have the slack that the ``msr`` level reports.
-* Power and static drop are signed off at 1.0 GHz (128.5 mW, 1.63% on VDD and 1.06% on VSS, the
-  block's own share). At 1.1 GHz sign-off could not compute them from the testbench of 1.2
-  (README, Open items); scaled by the clock and the grade's macro power they are about 140 mW and
-  1.8% and 1.2%, estimates.
+* Power and static drop, the block's own share, are signed off at 1.0 GHz (128.5 mW, 1.63% on VDD
+  and 1.06% on VSS) and at 1.1 GHz (141.0 mW, 1.79% and 1.16%). The 1.1 GHz figures come from the
+  workload with ``hclk`` at 1.824 ns, as the testbench runs it, and are a little above those at
+  500 MHz. Both rest on the estimated macro power.
 * The placement, the clock tree, the scan chains and the hold repair are new, so the chain file,
   the netlists and the views of 1.3 replace those of 1.2.

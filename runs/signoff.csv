@@ -27,14 +27,15 @@ msr_fast,bench_parent_to_child_cycles,9
 msr_fast,cell_area_um2,10050.4
 msr_fast,core_area_um2,31969.3
 msr_fast,die_area_um2,33772.5
-msr_fast,excepted_endpoints,32765
+msr_fast,excepted_endpoints,46504
 msr_fast,exceptions,19
 msr_fast,hold_slack_ns,0.00853
-msr_fast,max_delays_ns,15.909
+msr_fast,max_delays_ns,17.727
 msr_fast,period_ns,0.909
+msr_fast,power_mw,140.991
 msr_fast,setup_slack_ns,0.023077
 msr_fast,synth_cells,50646
-msr_fast,timed_endpoints,55940
+msr_fast,timed_endpoints,83912
 msr_fast,wire_length_um,609114
 msr_parity,bench_child_events_per_cycle,1
 msr_parity,bench_child_to_child_cycles,5
