@@ -1,6 +1,28 @@
 Release run of 1.3
 ==================
 
+``make signoff SIGNOFF_BARS=--release`` from a clean checkout of commit 5377110, with ``build/`` an
+empty folder, an empty ``HOME`` and eight threads, took 2 hours 4 minutes (sign-off of ``msr`` 54 minutes,
+of ``msr_fast`` 58 minutes, since its three modes are each audited on one thread). It synthesized the RTL, built
+the layout to GDS, ran sign-off of ``msr`` and of ``msr_fast`` with ``--release``, and then every own
+check. It ended::
+
+    SIGNOFF PASS msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS msr_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    every own check passed
+
+The checkout lay beside the working one, where sign-off's ``lock`` can read the locked set, and
+``lock`` passed at both levels (3 of 3). The routed DEF (MD5 2c04dc31b22cac708d91efca6c474b4c) is
+byte for byte the one of the first release run below and of the working runs at five and eight
+threads (run record Egress queue regions at 1.1 GHz), from which the station tables and the layout
+pictures were written. The own checks of this run include the Vt class check and the bench runs
+with the parent buffer assertions bound, which the first release run did not have.
+``.ci/run`` on a clean clone of commit 8cec26a (the files of 5377110 but for documents, run
+records and the sign-off record) with an empty ``HOME`` passed in 52 minutes beside sign-off runs.
+
+First release run
+-----------------
+
 ``make signoff SIGNOFF_BARS=--release`` from a clean checkout of commit ead7d13, with ``build/`` an
 empty folder, an empty ``HOME`` and eight threads, took 69 minutes 7 seconds. It synthesized the RTL, built the
 layout to GDS, ran sign-off of ``msr`` with ``--release`` and of ``msr_fast`` with ``--record``
@@ -17,7 +39,9 @@ The routed DEF of this run (MD5 2c04dc31b22cac708d91efca6c474b4c) is byte for by
 runs at five and eight threads (run record Egress queue regions at 1.1 GHz), from which the
 station tables, the layout pictures and the sign-off record (``runs/signoff.csv``) were written.
 ``.ci/run`` on a clean clone of commit 63cfca6 (the files of ead7d13 but for documents and run
-records) with an empty ``HOME`` passed in 28 minutes 2 seconds.
+records) with an empty ``HOME`` passed in 28 minutes 2 seconds. ``msr_fast`` was then closed by
+the workload mode (run record "Power workload of the speed grade"), and the release run above
+replaces this one.
 
 Figures
 -------
@@ -40,10 +64,10 @@ Figures
      - +8.5, +8.5, +12.4, +17.1 ps
    * - Static IR drop, VDD and VSS
      - 1.63%, 1.06%
-     - 1.63%, 1.06% at 1.0 GHz; at 1.1 GHz open (about 1.8% and 1.2%, estimate)
+     - 1.63%, 1.06% at 1.0 GHz; 1.79%, 1.16% at 1.1 GHz (workload mode)
    * - Power
      - 128.5 mW
-     - 128.5 mW at 1.0 GHz; at 1.1 GHz open (134.1 mW from the workload at 1.0 ns)
+     - 128.5 mW at 1.0 GHz; 141.0 mW at 1.1 GHz (workload mode, ``hclk`` at 1.824 ns)
    * - Main clock insertion (SS, TT, FF), own check
      - 300.5, 230.9, 195.7 ps
      - 305.2, 232.7, 196.2 ps
@@ -97,22 +121,17 @@ along the new tree, and their hops from a register clocked early to one clocked 
 The power workload
 ------------------
 
-Sign-off's power check runs the workload with the busiest clock at the constraints' period, within
-1%, and no other clock faster than its own; the drop check takes that power. For ``msr_fast``:
-
-* the workload at the bench's period (1.0 ns): ``period/clk`` fails, ``clk`` runs at 1 ns against
-  0.909 ns; 134.1 mW, the drop not computed (the release run);
-* with ``+period_ns=0.909`` in ``power.workload`` (a trial configuration, not kept): ``period/clk``
-  passes, ``period/hclk`` fails, ``hclk`` runs at 1.824 ns against 2 ns; 141 mW;
-* the locked testbench gives ``hclk`` a half period of 1.003 (0.997 in ``test=fabric_reset``)
-  times the ``clk`` period, so a ``clk`` within 1% of 0.909 ns puts ``hclk`` at 1.84 ns at most.
-  No run of this testbench can meet both, and the testbench is locked for this release.
-
-Both items stand in ``tb/pending``, below the locked row that lets any item of the grade stand
-open, and ``msr_fast`` ends OPEN.
+The first release run left ``msr_fast`` open on power and drop, because the locked testbench runs
+``hclk`` at twice its ``clk`` period and sign-off's power check wants no clock faster than its
+constraints. The ``workload`` mode of ``msr_fast`` times the layout with ``hclk`` at 1.818 ns, and
+power and drop are judged there (run record "Power workload of the speed grade"). In this run it
+met every slack at SS, TT and FF, and the power check's ``period/clk`` and ``period/hclk`` passed.
 
 Worst endpoints at 1.1 GHz (``msr_fast``), from sign-off's reports
 ------------------------------------------------------------------
+
+The tables below are from the first release run's reports. This run gave the same worst setup and
+hold ends and slacks on the same layout (setup +23.1 ps, hold +8.5 ps; +114.1 ps at 1.0 GHz).
 
 **Setup, functional mode, SS: the 10 worst endpoints**
 

@@ -72,3 +72,5 @@ egress-v2,2026-12-22,88f3e03,sign-off timing at 909 ps,-19.1,-434,-6.7,,,,,"1.3 
 egress-v3,2026-12-22,88f3e03,sign-off timing at 909 ps,25.4,0.0,5.5,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=none; stations 119 of 119 by the placer's choice"
 egress-v1,2026-12-22,88f3e03,sign-off timing at 909 ps,23.1,0.0,8.5,,,,,"1.3 RTL and flow, MSR_EGRESS_REGIONS=INCLUSIVE; stations 119 of 119; routed DEF MD5 2c04dc31 at five and eight threads"
 release-1-3,2026-12-22,ead7d13,release run,23.1,0.0,8.5,none,,,61454,"make signoff SIGNOFF_BARS=--release on a clean clone, empty HOME, eight threads, 69m07s: msr SIGNOFF PASS (28 passed), msr_fast SIGNOFF OPEN (25 passed; open: power, ir), every own check passed; setup at 1.0 GHz +114.1 ps; routed DEF MD5 2c04dc31"
+workload-record,2026-12-22,67cf350,sign-off --only constrained power ir slack exceptions --record,23.1,0.0,8.5,,,,,"msr_fast with the workload mode (hclk 1.818 ns) on the release layout, routed DEF MD5 2c04dc31: power 140.99 mW, drop VDD 1.79% VSS 1.16%, period/clk and period/hclk pass; record of msr_fast written again"
+release-1-3-b,2026-12-22,5377110,release run,23.1,0.0,8.5,none,,,61454,"make signoff SIGNOFF_BARS=--release on a clean clone, empty HOME, eight threads, 2 h 4 min: msr SIGNOFF PASS (29 passed), msr_fast SIGNOFF PASS (29 passed), every own check passed; power 141.0 mW at 1.1 GHz; routed DEF MD5 2c04dc31"
