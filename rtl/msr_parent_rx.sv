@@ -241,4 +241,10 @@ module msr_parent_rx (
     end
   end
 
+  // Receive buffer bound
+  // A table write blocks at most every other read, so the buffer never holds 64 words and the
+  // room flag for a word without a good slot never reads 0 (design review of release 1.3, R2).
+  rx_count_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0) fifo_count <= 7'd63)
+    else $error("ASSERTION FAILED rx_count: receive buffer holds %0d words", $sampled(fifo_count));
+
 endmodule

@@ -322,4 +322,12 @@ module msr_parent_tx (
     end
   end
 
+  // Transmit buffer ports
+  // The buffer is read whenever a ready input would let the read be taken, so a read beside a
+  // write must never be at the write address (design review of release 1.3, R6).
+  tx_same_address: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(read_if_ready && fifo_write && read_pointer[5:0] == write_pointer[5:0]))
+    else $error("ASSERTION FAILED tx_same_address: read and write at address %0d",
+                $sampled(write_pointer[5:0]));
+
 endmodule

@@ -1,5 +1,5 @@
 ASSERTION_DIR ?= $(BUILD)/assertions
-ASSERTION_CHECKER := tests/msr_assertions.sv
+ASSERTION_PROBES := tests/msr_assertions.sv
 ASSERTION_RTL ?= $(RTL)
 ASSERTION_MODELS := $(sort $(wildcard tb/models/*.v))
 ASSERTION_CACHE = $(ASSERTION_DIR)/cache
@@ -17,8 +17,9 @@ ASSERTION_NEGATIVE_CASES := assert_rx_count_64:rx_count:+test=table_write \
 
 .PHONY: assertions assertions_negative
 
-# A run passes only with the bench passing, no assertion fired and a nonzero count of checked
-# cycles from each checker, so a checker that was not bound fails the run.
+# The assertions stand in rtl/msr_parent_rx.sv and rtl/msr_parent_tx.sv. A run passes only with the
+# bench passing, no assertion fired and a nonzero count of checked cycles from each probe, so a run
+# in which an assertion was never enabled fails.
 assertions:
 	@test -n "$(ASSERTION_BENCH_FILES)" -a -n "$(ASSERTION_PERIOD)" || { echo "design.json gives no bench files or clock period"; exit 1; }
 	@mkdir -p $(ASSERTION_DIR)
@@ -26,7 +27,7 @@ assertions:
 	@for run in $(ASSERTION_RUNS); do \
 	  plusargs="$${run//,/ }"; \
 	  log=$(ASSERTION_DIR)/$$(echo "$$run" | tr -d '+').log; \
-	  $(ASSERTION_SIMULATE) $(ASSERTION_RTL) $(ASSERTION_BENCH_FILES) $(ASSERTION_CHECKER) \
+	  $(ASSERTION_SIMULATE) $(ASSERTION_RTL) $(ASSERTION_BENCH_FILES) $(ASSERTION_PROBES) \
 	    $$plusargs +period_ns=$(ASSERTION_PERIOD) > $$log 2>&1; status=$$?; \
 	  faults=""; \
 	  test $$status -eq 0 || faults="exit $$status"; \
