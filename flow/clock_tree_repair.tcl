@@ -50,21 +50,23 @@ proc register_leaf_nets {root} {
   return $leaves
 }
 
-# SRAM clocks on the register tree
-# Each SRAM clock pin gets a buffer of its own, fed from the input net of the nearest leaf
-# buffer of its clock or from the net some levels above it. At the leaf's own level the SRAMs
-# were clocked 18 ps after the registers that launch their addresses and data (fast corner,
-# after the reconvergence credit), which cost about 800 hold buffers on top of their 50 ps hold
-# time. One level up they are clocked about one stage earlier, which the read paths gain and
-# the input paths, with 50 ps or more of setup slack, can give. Hanging the pin (25 fF) on a
-# tree net itself would slow that net's registers.
+# SRAM clock gates on the register tree
+# Each SRAM clock gate drives its pin through a buffer, since the gate alone gave the pin a slew
+# of 380 ps at the slow corner. The gate's clock pin goes on the input net of the parent of the
+# nearest leaf buffer of its clock, the net that fed the SRAM's own buffer in release 1.3, and gate
+# and buffer stand beside the SRAM pin. They take about 30 ps more than that buffer alone, so the
+# SRAMs are now clocked with their registers rather than a stage ahead, and their inputs take
+# about 1,000 more hold buffers (50 ps of SRAM hold time). One level higher, the earliest SRAM came
+# 85 ps ahead of the latest register at the slow corner, past the skew limit of 80 ps.
 set sram_clock_levels 1
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set count 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name root_name
+foreach entry $::sram_clock_gates {
+  lassign $entry inst_name pin_name gate_name root_name
   set sram [$block findInst $inst_name]
   set pin [$sram findITerm $pin_name]
+  set gate [$block findInst $gate_name]
   set root [$block findNet $root_name]
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [$sram getBBox]
@@ -96,27 +98,34 @@ foreach entry $::sram_clock_pins {
       if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
     }
   }
+  [$gate findITerm CLK] connect $input_net
+
+  set gated_net [$pin getNet]
   set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$count]
   set net [odb::dbNet_create $block sram_clock_net_$count]
   $net setSigType CLOCK
+  $pin disconnect
   foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} { $iterm connect $input_net }
+    if {[$iterm isInputSignal]} { $iterm connect $gated_net }
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
   $pin connect $net
 
-  # Beside the pin, outside the macro; detailed placement makes it legal.
-  set micron [$block getDbUnitsPerMicron]
+  # Beside the pin, outside the macro, the gate behind the buffer; detailed placement makes them legal.
   set step [expr {2 * $micron}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $step}]
+    set x [expr {[$box xMin] - $step - [[$buffer getMaster] getWidth]}]
+    set gate_x [expr {$x - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $step}]
+    set gate_x [expr {$x + [[$buffer getMaster] getWidth]}]
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "$inst_name/$pin_name: buffer [[$nearest getMaster] getName] beside [$nearest getName],\
-    [format %.1f [expr {double($best_distance) / $micron}]] um off, fed beside $tap"
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts "$inst_name/$pin_name: gate $gate_name and buffer [[$nearest getMaster] getName] beside\
+    [$nearest getName], [format %.1f [expr {double($best_distance) / $micron}]] um off, fed beside $tap"
   incr count
 }
 global_connect

@@ -201,6 +201,7 @@ module msr_lane (
   // Table banks
   msr_table_bank u_bank [3:0] (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable),
     .write      (write_grant),
     .address    (bank_address),

@@ -162,6 +162,7 @@ module msr_parent_rx (
 
   msr_parent_buffer u_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (fifo_write),
     .write_address (write_pointer),
     .write_data    (write_word),

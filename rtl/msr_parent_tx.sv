@@ -204,6 +204,7 @@ module msr_parent_tx (
 
   msr_parent_buffer u_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (fifo_write),
     .write_address (write_pointer[5:0]),
     .write_data    (write_data),

@@ -1,7 +1,10 @@
 // One 256-entry bank of the connectivity table
+// The bank's clock runs only in cycles that read or write it, since the macro takes its clock
+// energy on every edge, enabled or not.
 
 module msr_table_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,8 +12,17 @@ module msr_table_bank (
   output logic [31:0] read_data
 );
 
+  logic bank_clk;
+
+  msr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   fakeram7_256x32 u_ram (
-    .clk     (clk),
+    .clk     (bank_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -32,13 +32,17 @@ clock_gates_netlist: $(CELL_MODELS) $(CLOCK_GATE_NETLISTS)
 	  grep -qx 'CLOCK GATES PASS' $$log || { echo "clock gate check failed, see $$log"; exit 1; }; \
 	done
 
-# The same check must fail on counters whose clock gates never close
+# The same check must fail on counters and on table banks whose clock gates never close. Each bad
+# case: patch in tests/cases, the gate that must show in the idle report.
+CLOCK_GATE_NEGATIVE_CASES := clock_gate_counter_always_on:u_counters clock_gate_bank_always_on:u_bank
+
 clock_gates_negative:
-	rm -rf $(CLOCK_GATE_DIR)/bad_rtl
-	mkdir -p $(CLOCK_GATE_DIR)/bad_rtl
-	cp -r rtl $(CLOCK_GATE_DIR)/bad_rtl/
-	patch -d $(CLOCK_GATE_DIR)/bad_rtl -p1 < tests/cases/clock_gate_counter_always_on.patch
-	@! $(MAKE) --no-print-directory clock_gates_rtl CLOCK_GATE_DIR=$(CLOCK_GATE_DIR)/bad_rtl \
-	  CLOCK_GATE_RTL="$$(echo $(CLOCK_GATE_DIR)/bad_rtl/rtl/*.sv)" || { echo "clock_gates passed counters that are always clocked"; exit 1; }
-	@grep -q '^CLOCK GATE idle: .*u_counters' $(CLOCK_GATE_DIR)/bad_rtl/rtl.log || { echo "clock_gates failed for another reason"; exit 1; }
-	@echo "clock_gates failed on counters that are always clocked, as it must"
+	@for item in $(CLOCK_GATE_NEGATIVE_CASES); do \
+	  case_name=$${item%%:*}; gate=$${item#*:}; folder=$(CLOCK_GATE_DIR)/$$case_name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+	  patch -s -d $$folder -p1 < tests/cases/$$case_name.patch || exit 1; \
+	  ! $(MAKE) --no-print-directory clock_gates_rtl CLOCK_GATE_DIR=$$folder \
+	    CLOCK_GATE_RTL="$$(echo $$folder/rtl/*.sv)" > $$folder/make.log 2>&1 || { echo "clock_gates passed $$case_name"; exit 1; }; \
+	  grep -q "^CLOCK GATE idle: .*$$gate" $$folder/rtl.log || { echo "clock_gates failed $$case_name for another reason, see $$folder/rtl.log"; exit 1; }; \
+	  echo "clock_gates failed on $$case_name, as it must: $$(grep -m1 "^CLOCK GATE idle: .*$$gate" $$folder/rtl.log)"; \
+	done

@@ -1,4 +1,4 @@
-// Gated clocks of the counters: edges only for counts, none in an idle bank
+// Gated clocks of the counters and the macros: edges only for counts and accesses, none when idle
 
 `timescale 1ns/1ps
 
@@ -152,6 +152,19 @@ module msr_clock_gate_tb;
     end
   endfunction
 
+  function automatic void expect_gate(string gate, int expected, string when);
+    string name = {PREFIX, gate, ".u_icg.u_edge_counter"};
+    if (!msr_gate_edges::edges.exists(name)) begin
+      $display("CLOCK GATE missing: %s", name);
+      errors++;
+    end
+    else if (msr_gate_edges::edges[name] != expected) begin
+      $display("CLOCK GATE %s: %s had %0d edges, expected %0d", when, gate, msr_gate_edges::edges[name],
+               expected);
+      errors++;
+    end
+  endfunction
+
   // Hop events go straight to the parent link without a lookup, so the table is not needed.
   function automatic logic [31:0] hop_event(int child, int serial);
     logic [31:0] value = {5'b00000, 1'b1, 4'(child), 10'(serial), 11'(serial), 1'b0};
@@ -236,6 +249,14 @@ module msr_clock_gate_tb;
       for (int counter = 0; counter < 13; counter++) expect_edges(slice, counter, 0, "lane 0 traffic");
     for (int counter = 0; counter < 3; counter++) expect_edges(4, counter, 0, "lane 0 traffic");
     expect_edges(4, 3, parent_words, "lane 0 traffic");
+
+    // hop events look nothing up, and the parent link's receive side stays idle
+    for (int lane = 0; lane < 4; lane++)
+      for (int bank = 0; bank < 4; bank++)
+        expect_gate($sformatf("u_lane[%0d].u_bank[%0d].u_gate", lane, bank), 0, "lane 0 traffic");
+    expect_gate("u_parent_rx.u_buffer.u_write_gate", 0, "lane 0 traffic");
+    expect_gate("u_parent_rx.u_buffer.u_read_gate", 0, "lane 0 traffic");
+    expect_gate("u_parent_tx.u_buffer.u_write_gate", parent_words, "lane 0 traffic");
     if (parent_words == 0) begin
       $display("CLOCK GATE no word left on the parent link");
       errors++;
