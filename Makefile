@@ -256,22 +256,29 @@ own_checks:
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo $$check >> $(BUILD)/own_checks.failed; done
 	@test ! -s $(BUILD)/own_checks.failed || { echo "failed: $$(cat $(BUILD)/own_checks.failed)"; exit 1; }
 
-# One layout, signed off at two levels, one whole run at a time: msr at the specification's
-# 1.0 GHz and msr_fast at the speed grade's 1.1 GHz. SIGNOFF_BARS is --record while working, and
-# --release for a release, whose figures must then lie within the record. A level named in
-# SIGNOFF_OPEN_LEVELS has items open in tb/pending: the release bars fail any open item, so it runs
-# with --record, and its verdict may be OPEN. No level has an open item now.
+# One layout, signed off at two levels side by side, each on half the threads: msr at the
+# specification's 1.0 GHz and msr_fast at the speed grade's 1.1 GHz. Much of each run is on one
+# thread, so the two together take little longer than one. SIGNOFF_BARS is --record while
+# working, and --release for a release, whose figures must then lie within the record. A level
+# named in SIGNOFF_OPEN_LEVELS has items open in tb/pending: the release bars fail any open item,
+# so it runs with --record, and its verdict may be OPEN. No level has an open item now.
 SIGNOFF_LEVELS := msr msr_fast
 SIGNOFF_BARS ?= --record
 SIGNOFF_OPEN_LEVELS ?=
+SIGNOFF_LEVEL_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 signoff: gds
 	rm -f $(SIGNOFF_DIR).failed $(SIGNOFF_DIR).verdicts
 	mkdir -p $(BUILD)/signoff
 	@for level in $(SIGNOFF_LEVELS); do \
-	  out=$(BUILD)/signoff/$$level; bars="$(SIGNOFF_BARS)"; accepted='^SIGNOFF PASS'; \
-	  case " $(SIGNOFF_OPEN_LEVELS) " in *" $$level "*) bars=--record; accepted='^SIGNOFF (PASS|OPEN)';; esac; \
-	  signoff run signoff/$$level.toml -j $(THREADS) $$bars --out $$out 2>&1 | tee $$out.log; \
+	  out=$(BUILD)/signoff/$$level; bars="$(SIGNOFF_BARS)"; \
+	  case " $(SIGNOFF_OPEN_LEVELS) " in *" $$level "*) bars=--record;; esac; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_THREADS) $$bars --out $$out > $$out.log 2>&1 & \
+	done; wait
+	@for level in $(SIGNOFF_LEVELS); do \
+	  out=$(BUILD)/signoff/$$level; accepted='^SIGNOFF PASS'; \
+	  case " $(SIGNOFF_OPEN_LEVELS) " in *" $$level "*) accepted='^SIGNOFF (PASS|OPEN)';; esac; \
+	  echo "== sign-off of $$level"; cat $$out.log; \
 	  tail -1 $$out.log >> $(SIGNOFF_DIR).verdicts; \
 	  tail -1 $$out.log | grep -Eq "$$accepted" || echo "sign-off of $$level: $$(tail -1 $$out.log)" >> $(SIGNOFF_DIR).failed; \
 	done
