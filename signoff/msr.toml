@@ -12,3 +12,8 @@ vars = { MSR_CLK_PERIOD = "1000" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/msr_shift.sdc"]
+
+# Release 1.4: 10% below the power of 1.3 (128.47 mW) on the same workload
+[[goal]]
+figure = "power_mw"
+max = 115.6

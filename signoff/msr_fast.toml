@@ -56,3 +56,8 @@ output_ns = [0.0, 1.0]
 [power]
 mode = "workload"
 workload = "test=workload +period_ns=0.909"
+
+# Release 1.4: 10% below the power of 1.3 (140.99 mW in the workload mode) on the same workload
+[[goal]]
+figure = "power_mw"
+max = 126.9
