@@ -427,6 +427,15 @@ pins of the LEF (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``,
 ``ren_in``, ``raddr_in``, ``rdata_out``). Both of its clocks are ``clk`` and the write mask is all
 ones. Read data appear after the read edge, and a word written in an earlier cycle reads back.
 
+Each macro clock pin has a clock gate of its own (``msr_clock_gate``), enabled by the same signal
+as the macro's enable pin: ``ce_in`` of a bank, ``wen_in`` and ``ren_in`` of a parent buffer. The
+kit's views charge 1.345 pJ on every edge of a macro clock pin, enabled or not, which at 1.0 GHz is
+2.69 mW a pin whether the macro is used or idle. A lane enables one of its four banks for a
+lookup, so at four lookups a cycle three bank clocks of four stay still. A bank that is not
+enabled keeps its read data, where the kit's model would drive them unknown. Nothing reads the
+data of a bank that was not enabled, so the ports see no difference. The gates take the scan
+enable as their test enable, so every macro is clocked in shift.
+
 
 Clocks and resets
 -----------------
@@ -571,9 +580,13 @@ balances the far east queues with the near ones, although they sit farthest from
 These figures are estimates until the clock tree is built.
 
 As built, the tree builder makes the tree from SLVT buffers with its top levels on M6 and M7,
-rather than a separately placed trunk. Each SRAM clock pin has a buffer of its own, fed one level
-above the nearest leaf, so the SRAMs are clocked a stage before the registers that feed them; the
-routed tree has 307 ps of insertion and 64 ps of skew at SS, SRAM pins included. The scan chains
+rather than a separately placed trunk. Each SRAM clock gate is taken off the tree before it is
+built and then hung on the input net of the parent of the nearest leaf buffer, with a buffer of
+its own from the gate to the SRAM pin (the gate alone would give the pin a slew of 380 ps at SS).
+In release 1.3 the SRAMs had only that buffer and were clocked a stage ahead of their registers,
+which spared hold buffers at their inputs (50 ps of hold time). The gate adds about 30 ps, so they
+are now clocked with their registers. One level higher, the earliest SRAM came 85 ps ahead of the
+latest register at SS, past the skew limit. The scan chains
 are re-ordered along the tree once it is built, so that neighbours in a chain share a leaf.
 
 ``hclk`` has its own small tree in the west column. A chain of buffers at its port delays it to
