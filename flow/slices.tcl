@@ -54,3 +54,34 @@ proc lane_of {inst} {
   }
   return -1
 }
+
+# The middle band is the height of the table banks
+proc measure_bands {} {
+  set banks [macros_of fakeram7_256x32]
+  if {[llength $banks] == 0} {
+    error "the layout has no table banks"
+  }
+  set ::middle_bottom [tcl::mathfunc::min {*}[lmap bank $banks {microns [[$bank getBBox] yMin]}]]
+  set ::middle_top [tcl::mathfunc::max {*}[lmap bank $banks {microns [[$bank getBBox] yMax]}]]
+}
+
+# Part of the floorplan that holds a point, once measure_bands has run
+proc floorplan_part {x y} {
+  lassign [core_box] llx
+  if {$x < $llx + $::west_column_width} {
+    return "west column"
+  }
+  set lane 3
+  for {set candidate 0} {$candidate < 4} {incr candidate} {
+    if {$x < [lindex [slice_span $candidate] 1]} {
+      set lane $candidate
+      break
+    }
+  }
+  if {$y > $::middle_top} {
+    return "slice $lane, north"
+  } elseif {$y < $::middle_bottom} {
+    return "slice $lane, south"
+  }
+  return "slice $lane, middle"
+}

@@ -47,12 +47,7 @@ proc station_places {} {
         [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
   }
-  set banks [macros_of fakeram7_256x32]
-  if {[llength $banks] == 0} {
-    error "the layout has no table banks"
-  }
-  set ::middle_bottom [tcl::mathfunc::min {*}[lmap bank $banks {microns [[$bank getBBox] yMin]}]]
-  set ::middle_top [tcl::mathfunc::max {*}[lmap bank $banks {microns [[$bank getBBox] yMax]}]]
+  measure_bands
 }
 
 # The extent is taken over the middle 90% of the cells in each direction, so that a few cells
@@ -70,27 +65,6 @@ proc place_of {station group} {
   set width [expr {([lindex $xs $high] - [lindex $xs $low]) / $dbu}]
   set height [expr {([lindex $ys $high] - [lindex $ys $low]) / $dbu}]
   return [list $count $x $y $width $height]
-}
-
-# Part of the floorplan that holds a point, the middle band being the height of the table banks
-proc floorplan_part {x y} {
-  lassign [core_box] llx
-  if {$x < $llx + $::west_column_width} {
-    return "west column"
-  }
-  set lane 3
-  for {set candidate 0} {$candidate < 4} {incr candidate} {
-    if {$x < [lindex [slice_span $candidate] 1]} {
-      set lane $candidate
-      break
-    }
-  }
-  if {$y > $::middle_top} {
-    return "slice $lane, north"
-  } elseif {$y < $::middle_bottom} {
-    return "slice $lane, south"
-  }
-  return "slice $lane, middle"
 }
 
 # An egress queue planned in a half is placed in the half of its slice that holds its centre
