@@ -15,7 +15,8 @@ CTS_SCRIPTS = $(MSR_ROOT)/flow/clock_tree_setup.tcl $(MSR_ROOT)/flow/clock_tree_
 ECO_SCRIPTS = $(MSR_ROOT)/flow/eco_hold.tcl $(MSR_ROOT)/flow/eco_pad_hold.tcl $(MSR_ROOT)/flow/eco_report.tcl
 FINAL_SCRIPTS = $(MSR_ROOT)/flow/final_setup.tcl
 PLACE_SCRIPTS = $(addprefix $(MSR_ROOT)/flow/,floorplan.tcl scan_swap.tcl slices.tcl pins.tcl macros.tcl \
-  regions.tcl station_regions.tcl pdn.tcl bus_nets.tcl bus_plan.csv scan_stitch.tcl) $(MSR_ROOT)/tools/bus_layers.tcl $(PLACE_CONFIG)
+  regions.tcl station_regions.tcl pdn.tcl bus_nets.tcl bus_plan.csv scan_stitch.tcl spares.tcl spare_plan.tcl \
+  spare_plan.csv spare_cells.csv) $(MSR_ROOT)/tools/bus_layers.tcl $(PLACE_CONFIG)
 ROUTE_DIR ?= $(MSR_ROOT)/build/route
 
 # The netlist and SDC are copied in by hand and marked old, or every call would redo every stage

@@ -223,3 +223,6 @@ global_connect
 set shortest [tcl::mathfunc::min {*}[lmap flops $chains {llength $flops}]]
 set longest [tcl::mathfunc::max {*}[lmap flops $chains {llength $flops}]]
 utl::report "Scan chains: $chain_count chains of $shortest to $longest flops, $lockups lockup latches, [format %.0f [expr {$wire / double($dbu)}]] um of hops"
+
+# Spare cells come after the chains, so that no spare flop joins one
+source [file join [file dirname [info script]] spares.tcl]
