@@ -68,8 +68,24 @@ proc sta::sta_warn {id message} {
 }
 read_sdc $::env(MSR_SDC)
 result constraints [expr {[llength $::unmatched] == 0}] "[llength $::unmatched] names in the SDC match nothing"
-result check_setup [check_setup -multiple_clock -no_clock -loops -generated_clocks -verbose] \
-  "unclocked registers, loops, generated clocks"
+
+# The spare flops have their clock pin on a tie cell, so they are the only registers let go
+# without a clock. The spare check holds them to that.
+with_output_to_variable report {
+  check_setup -no_clock -verbose
+}
+set unclocked {}
+set spare_flops 0
+foreach line [lrange [split [string trim $report] \n] 1 end] {
+  set pin [string map {\\ {}} [string trim $line]]
+  if {[regexp {^spare_\w+/CLK$} $pin]} {
+    incr spare_flops
+  } elseif {$pin ne ""} {
+    lappend unclocked $pin
+  }
+}
+result check_setup [expr {[check_setup -multiple_clock -loops -generated_clocks -verbose] && [llength $unclocked] == 0}] \
+  "[llength $unclocked] unclocked registers [lrange $unclocked 0 3] besides $spare_flops spare flops, loops, generated clocks"
 
 # Only the scan outputs may go without an output delay, and only while a set_max_delay bounds
 # them, as in functional mode.
@@ -278,6 +294,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set members 0
   set strangers 0
   set buffers 0
+  set spares 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [physical_only $inst]} {
       continue
@@ -296,7 +313,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
       if {$within != 1} {
         incr outside
       }
-    } elseif {$within != 0 && [regexp {^u_|^_\d+_$} [plain_name $inst]]} {
+    } elseif {$within != 0 && [string match "spare_lane${lane}_*" [plain_name $inst]]} {
+      incr spares
+    } elseif {$within != 0 && [regexp {^u_|^_\d+_$|^spare_} [plain_name $inst]]} {
       incr strangers
     } elseif {$within != 0} {
       incr buffers
@@ -306,7 +325,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   # percent may stray before it; after detailed placement none may.
   set allowed [expr {$detailed ? 0 : 0.05 * $members}]
   result "lane${lane}_region" [expr {[$region getRegionType] eq "EXCLUSIVE" && [llength $boxes] == 2 && $members > 0 && $outside <= $allowed && $strangers <= $allowed}] \
-    "[$region getRegionType] over [llength $boxes] channels, $members lane cells, $outside outside it, $strangers cells of other logic and $buffers repair buffers in it"
+    "[$region getRegionType] over [llength $boxes] channels, $members lane cells, $outside outside it, $strangers cells of other logic, $spares spare cells and $buffers repair buffers in it"
 }
 
 # Pins
@@ -447,13 +466,14 @@ proc source_port {net} {
   }
   return ""
 }
-# Every flop outside the reset synchronizers is a scan flop whose enable comes from scan_en
+# Every flop outside the reset synchronizers and the spare cells is a scan flop whose enable
+# comes from scan_en
 set plain {}
 set loose {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match u_main_reset.* [plain_name $inst]] || [string match u_fabric_reset.* [plain_name $inst]]} {
+  if {[regexp {^(u_main_reset\.|u_fabric_reset\.|spare_)} [plain_name $inst]]} {
     continue
   }
   if {[string match DFF* $master]} {

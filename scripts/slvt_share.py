@@ -16,6 +16,10 @@ PHYSICAL_ONLY = re.compile(r"^(FILL|TAPCELL|DECAP)", re.I)
 
 VERILOG_KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
+# Spare cells and their tie cells wait for a metal-only change and are all RVT. They are counted
+# apart, so that they do not dilute the share.
+SPARE_NAME = re.compile(r"^\\?spare_")
+
 
 def read_text(path):
     opener = gzip.open if path.suffix == ".gz" else open
@@ -23,32 +27,32 @@ def read_text(path):
         return stream.read()
 
 
-def masters_in_def(text):
+def cells_in_def(text):
     match = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
     if not match:
         raise ValueError("no COMPONENTS section")
-    masters = []
+    cells = []
     for statement in match.group(2).split(";"):
         words = statement.split()
         if len(words) >= 3 and words[0] == "-":
-            masters.append(words[2])
-    if len(masters) != int(match.group(1)):
-        raise ValueError(f"COMPONENTS declares {match.group(1)} cells, {len(masters)} read")
-    return masters
+            cells.append((words[1], words[2]))
+    if len(cells) != int(match.group(1)):
+        raise ValueError(f"COMPONENTS declares {match.group(1)} cells, {len(cells)} read")
+    return cells
 
 
-def masters_in_verilog(text):
+def cells_in_verilog(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
     if len(modules) != 1:
         raise ValueError(f"expected one flat module, found {len(modules)}")
-    masters = []
+    cells = []
     for line in text.splitlines():
         match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", line)
         if match and match.group(1) not in VERILOG_KEYWORDS:
-            masters.append(match.group(1))
-    return masters
+            cells.append((match.group(2), match.group(1)))
+    return cells
 
 
 def main():
@@ -62,17 +66,19 @@ def main():
         try:
             text = read_text(path)
             is_def = ".def" in path.suffixes
-            masters = masters_in_def(text) if is_def else masters_in_verilog(text)
+            cells = cells_in_def(text) if is_def else cells_in_verilog(text)
         except (OSError, ValueError) as error:
             print(f"FAIL  {path}: {error}")
             failed = True
             continue
 
         counts = dict.fromkeys(FLAVOURS, 0)
-        physical = other = 0
-        for master in masters:
+        physical = other = spares = 0
+        for instance, master in cells:
             match = CELL_NAME.match(master)
-            if match and PHYSICAL_ONLY.match(master):
+            if SPARE_NAME.match(instance):
+                spares += 1
+            elif match and PHYSICAL_ONLY.match(master):
                 physical += 1
             elif match:
                 counts[match.group(1)] += 1
@@ -87,7 +93,7 @@ def main():
             share = 100.0 * counts[suffix] / total if total else 0.0
             print(f"  {name:<8} {counts[suffix]:>8} {share:>6.1f}%")
         print(f"  {'total':<8} {total:>8}")
-        print(f"  not counted: {physical} fill, tap and decap cells, {other} other instances (macros)")
+        print(f"  not counted: {physical} fill, tap and decap cells, {other} other instances (macros), {spares} spare cells")
 
         # Verdict
         if total == 0:

@@ -24,6 +24,7 @@ CLOCK_CELL_NAME = re.compile(r"^(clkbuf_|clkload|sram_clock_buffer_|fabric_clock
 HOLD_BUFFER_NAME = re.compile(r"^(eco_)?hold\d+$")
 LOCKUP_NAME = re.compile(r"^scan_lockup_")
 RESET_SYNCHRONIZER_NAME = re.compile(r"^u_(main|fabric)_reset\.")
+SPARE_NAME = re.compile(r"^spare_")
 
 ALL = {"RVT", "LVT", "SLVT"}
 # Flops keep the threshold that timing repair at the floorplan gives their synthesized flop,
@@ -36,6 +37,7 @@ CLASSES = {
     "scan lockup latches": {"RVT"},
     "hold buffers": {"RVT", "LVT"},
     "logic, port and repeater buffers": ALL,
+    "spare cells and their tie cells": {"RVT"},
 }
 UNCLASSIFIED = "unclassified"
 
@@ -170,6 +172,9 @@ def classify(instance, master, clock_cells):
     # A hold buffer is known by its name only, as it is wired like any repeater. A buffer on the
     # clock network is a tree cell whatever its name, so a repair buffer there is held to SLVT too.
     on_clock = instance in clock_cells
+    # The spare check holds each spare's connections, so its name is enough here
+    if SPARE_NAME.match(instance):
+        return "spare cells and their tie cells", None
     if SCAN_FLOP.match(master):
         return "scan flops", None
     if PLAIN_FLOP.match(master):
