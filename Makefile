@@ -17,6 +17,7 @@ include flow/pins.mk
 include flow/bus_plan.mk
 include flow/stations.mk
 include flow/hold.mk
+include flow/spares.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 EGRESS_DEPTH ?= $(shell sed -n 's/^ *parameter int EGRESS_DEPTH *= *\([0-9]*\).*/\1/p' rtl/msr.sv)
@@ -105,6 +106,7 @@ ci:
 	$(MAKE) slvt
 	$(MAKE) vt_classes VT_INPUT=$(PLACED_DEF)
 	$(MAKE) detail_place
+	$(MAKE) check_spares SPARES_DEF=$(PLACE_DIR)/msr_placed.def
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) parity_drop
@@ -243,7 +245,7 @@ include tests/assertions.mk
 
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := scan_sim check_clock_tree check_bus_layers slvt vt_classes xcheck clock_gates check_views hold_report \
-  equivalence parity_drop assertions check_stations check_pins check_global_route
+  equivalence parity_drop assertions check_stations check_pins check_global_route check_spares
 OWN_CHECK_VARS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
   SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def" \
   HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ROUTE_DIR)/msr_final.spef HOLD_SDC=constraints/msr_func.sdc \
