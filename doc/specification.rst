@@ -508,7 +508,8 @@ timed together as one synchronous pair, ``scan_en`` is 1, and the clocks keep th
 and ``hclk``. All paths between the two clocks, scan hops included, is then timed for setup and
 hold.
 
-Every flop except the four of each reset synchronizer is a scan flop, about 11,500 in all. They are
+Every flop except the four of each reset synchronizer and the spare flops (see Spare cells) is a
+scan flop, about 11,500 in all. They are
 stitched by location after a first global placement into 16 chains from ``scan_in[k]`` to
 ``scan_out[k]``, about 720 flops each, within 10% of each other. A shift load therefore takes about
 720 cycles, or 7.2 us at 100 MHz. No chain ends on the first stage of a synchronizer. Where a chain
@@ -652,6 +653,119 @@ script measures each bus's routed length by layer, of which at least 80% must be
      - M5, M4
 
 Repeaters are placed by repair during placement.
+
+
+Spare cells
+-----------
+
+The layout carries 607 spare cells for metal-only changes, about 1% of its cells, in 48
+clusters. Each cluster sits beside one module of the control logic that a late fix is most
+likely to touch: an ingress queue, a lane arbiter (the grant), an egress queue with its
+pointers, the parent receive or transmit path, the AHB-Lite slave, or the counters of a slice or
+of the west column. The table banks, the egress entries and the lane registers get none, since
+a fix there would change a whole bus and need more cells than a cluster holds.
+
+A full cluster holds the kinds below, all RVT at the x1 size that the flow allows. The kit has
+no multiplexer cell, so the AO22 stands in for one: with an inverter of the same cluster on its
+select it forms a 2:1 multiplexer (``A1`` and ``B1`` the data, ``A2`` the select, ``B2`` its
+inverse).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 32
+
+   * - Kind
+     - Cell
+     - Full cluster
+     - Inputs on
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - the cluster's TIELO
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - the cluster's TIELO
+   * - inverter, buffer
+     - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 2, 1
+     - the cluster's TIELO
+   * - XOR2, AO22 (multiplexer)
+     - ``XOR2x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+     - 1 each
+     - the cluster's TIELO
+   * - flip-flop
+     - ``DFFHQNx1_ASAP7_75t_R`` (no scan pins)
+     - 2
+     - ``D`` and ``CLK`` on the cluster's TIEHI
+
+The counters of a slice lie in two boxes, one in each outer band, and each box gets half a
+cluster: one NAND2, NOR2, AOI22, inverter, XOR2 and flip-flop. The parent paths and the AHB-Lite
+slave, where most of the control logic of the block is, get two full clusters' worth each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Part
+     - Clusters
+     - Spare cells
+     - Tie cells
+   * - West column
+     - parent receive (double), parent transmit (double), AHB-Lite slave (double), west counters
+     - 91
+     - 8
+   * - Middle band of each slice
+     - lane arbiter, ingress queues 0 to 3 of the lane
+     - 65
+     - 10
+   * - North band of each slice
+     - the egress queues of both north children, the north half of the slice counters
+     - 32
+     - 6
+   * - South band of each slice
+     - the egress queues of both south children, the south half of the slice counters
+     - 32
+     - 6
+   * - Block
+     - 48 clusters
+     - 607
+     - 96
+
+The spares are added after global placement, once the scan chains are stitched, so that no
+spare flop joins a chain. For each cluster the flow takes the cells of its module that lie in the
+cluster's part of the floorplan, finds the cell nearest their centre, and puts the cluster there
+in that cell's placement group (lane channels, counter box, egress half or west column), so the
+detailed placer legalizes it into free sites beside that logic. The modules are found by these
+instance names, and a name that matches no cell in its part stops the flow: ``u_parent_rx``,
+``u_parent_tx``, ``u_ahb_slave``, ``u_counters[S]``, ``u_lane[L].u_arbiter``,
+``u_lane[L].u_ingress[k]`` and ``u_egress[i]``.
+
+Every input of a spare gate is on the cluster's TIELO net and both inputs of a spare flop on its
+TIEHI net, so no input floats and every spare holds a constant. Outputs are left open. The spare
+flops have no scan pins and their clock pin is on a tie, so they are off the chains and the
+clock tree, and they are the only registers without a clock. The cells and tie nets are marked
+dont_touch, so that repair neither removes nor buffers them. A spare is named
+``spare_<cluster>_<kind>_<n>`` (for example ``spare_lane2_arbiter_nand2_1``), its tie cells
+``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``, and their nets
+``spare_<cluster>_low`` and ``spare_<cluster>_high``.
+
+A metal-only change takes the spares it needs from the cluster of the module that it fixes,
+takes their inputs off the tie net, connects them and their outputs to the logic, and routes the
+touched nets again. No cell is added, moved or resized, so the base layers stay as they are and
+sign-off's frozen check can hold them (``base_layers``). A NAND2 with one input moved to the
+cluster's TIEHI net is an inverter, and a NOR2 with one input left on TIELO is one too. A spare
+flop that a change clocks from the leaf clock net of its module is timed like any other flop, but
+it is not on a chain, and the change's record must say so.
+
+The spares are counted apart from the design. ``make check_spares`` holds the count and kinds of
+every cluster and of every part to the plan, and fails on a spare input off its tie net, a spare
+output that drives anything, and a spare flop with scan pins or a clock. It prints the cell count
+with and without the spares. The Vt class check gives spares and their tie cells a class of their
+own (RVT), the SLVT share leaves them out, and the floorplan check lets the spare flops go
+unclocked and counts the spares in the lane channels apart. The spares take 84 um2 (about 0.9% of
+the cell area). With their inputs tied they draw leakage only, about 0.07 uW at TT against about
+67 uW for the other cells, and sign-off's power includes it.
 
 
 Budgets
@@ -802,6 +916,9 @@ place:
    * - Hold buffers
      - RVT or LVT
      - the flow's hold repair, by delay; the hold ECO pads with RVT ``BUFx2`` only
+   * - Spare cells and their tie cells
+     - RVT
+     - the spare plan (Spare cells), kept from repair
 
 SLVT thus goes where the slow corner is short of slack, which at 1.1 GHz are the port input paths
 (parity trees and last selects of the parent and child links), the lane result bus to the far
