@@ -661,3 +661,156 @@ R17, numbered as the reviewer gave them:
      - none needed
      - check_placement in the ECO, make check_stations on msr_final.def, sign-off hold at the fast corner
        for msr and msr_fast
+
+
+Review of release 1.4
+---------------------
+
+The change gates the clock of every table bank and of both ports of each parent buffer by the
+macro's own enable, hangs those gates on the register tree in the flow, moves the parent buffer
+assertions into the RTL, and adds 607 spare cells for metal-only changes. A fresh review of the change was given only the
+specification, the interface, this review and the diff. It ran the locked testbench, the
+assertion, clock gate and four-state checks on the 1.4 RTL, and three unit benches of its own
+(egress queue, counters, table bank) that are not kept in the repository. The
+gate enable timing comes from a report of the routed layout at 909 ps, SS, and the spare cases
+from the placed netlist of the spares run. Findings R1 to R10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 9 22 14
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Egress entry written in the cycle its gate enable rises or falls holds. The entry enable is
+       transfer ? entry_write[SEND] : entry_write[HOLD], with both terms built from the registered
+       filled and write_pointer of the same cycle, and the same transfer selects filled, the write
+       pointer and the output register enable. No term comes from an earlier transfer. The ICG latch
+       is open while clk is low, so the enable of cycle n gates exactly the edge that ends cycle n.
+       With the ring full and a transfer, the entry at the read pointer is written at the edge that
+       moves its old word into the output register, and the output register takes the old word.
+       A unit bench of the queue at depth 11 against a 12-place model ran 600,000 cycles with about
+       260,000 enable rises and falls and about 167,000 such writes at the ring head, with no error
+       in data, valid or drop count.
+     - none, holds
+     - none
+     - Egress unit bench (three seeds), locked testbench 12 of 12
+   * - R2
+     - Counter read in the cycle of a carry holds. The read register takes the upper bits plus the
+       pending carry and the low byte, so it always gives the exact count of the cycle that the
+       select was registered in. One pending carry is enough, because after a carry the low byte is
+       at most 3 and a step of at most 4 cannot carry again in the next cycle. A unit bench read a
+       counter every cycle for 600,000 cycles, 3,525 of the reads with the selected carry pending
+       and 648 of counter 0 just after its 32-bit wrap, with no error. The gate enable is reset | pending | step, so
+       the upper bits are clocked in the cycle that adds the carry and the clear reaches every
+       counter.
+     - none, holds
+     - none
+     - Counter unit bench (two seeds), bench run counters
+   * - R3
+     - Reset in mid-traffic with gated clocks holds. The gate of every register that a reset clears has
+       the synchronous reset in its enable. The macro gates do not, and need not, since the macros hold
+       no state that a reset clears and the tables must keep their contents. Because reset follows
+       port_enable by two edges, a bank can still be read (or take a write from write_pending) in
+       those two cycles, as in release 1.3. The parent buffers cannot duplicate a word after a reset.
+       read_issued and the out and skid valid bits are cleared, and the output and skid registers
+       load the held read data only in the cycle after a read that was taken. Words inside a buffer
+       when the reset comes are lost uncounted, which the specification states for a main reset.
+     - none, holds
+     - none
+     - Bench runs main_reset (seven phases) and fabric_reset, resets in both unit benches
+   * - R4
+     - The specification (Clocks and resets) says that reset drives all clock gate enables. The 20
+       macro gates (16 banks, two ports of each parent buffer) take only the macro enable, so the
+       sentence holds even less than before. The AHB-Lite slave's gates of the held data (start) and
+       of the collector (read_stage[2]) already had no reset term, as the held data have none by
+       design. The clock gate check now finds 351 gate cells.
+     - low
+     - Name the macro gates and the two AHB-Lite slave gates as exceptions in that sentence, with
+       the reason of R3.
+     - Document review
+   * - R5
+     - Gate enable timing at 909 ps, SS holds with at least 25.4 ps of setup and 12.4 ps of hold,
+       but the report does not show each gate. Its gate table lists 0 gates and ends with an STA-0511
+       error from the listing script, so the only figure per gate is the lane 0, bank 0 path (+134.2
+       ps). That path runs 548 ps from the ingress filled flop through the grant and the bank enable
+       mux to ENA, and the gate's clock pin is reached at 170.4 ps against 307.3 ps at the launching
+       flop, so the enable loses 137 ps to the early gate. A late enable fails quietly. A bank left
+       unclocked keeps the entry of its previous read, whose check bits are valid, so the event goes
+       to that entry's children with no check failure, and a table write is lost although its AHB access has ended. A
+       late transmit read enable leaves the word read before in the read data, which the output
+       register then loads a second time while the pointer moves past the word that was due.
+     - low
+     - Mend the gate listing so that it fails when it finds no gate, and record the slack of every
+       macro gate enable at SS (setup) and FF (hold) in the run record of the release layout.
+     - Gate enable listing of the routed layout at 909 ps
+   * - R6
+     - Macro data held by the gated clock holds. A lane uses a bank's read data only in the cycle
+       after its read edge, through the bank multiplexer into the entry register, and the bank
+       read is always the one that grant_event selects. Whether the bank is then idle or read again,
+       the data change only after the next edge. A unit bench of one bank saw 14,063 idle cycles
+       with the data held, where the same macro on the free clock gave X in all of them. Table
+       writes enable only the written bank, with we_in from write_pending. The transmit buffer's read
+       clock is gated by read_if_ready, which is also ren_in. The register file model already kept
+       its data when ren_in was low, so no cycle at the ports changes. In shift every macro is
+       clocked whatever its enable, and the bank model then gives X (seen in the unit bench). This
+       is harmless, since no scan flop captures in shift.
+     - none, holds
+     - none
+     - Bank unit bench, bench runs workload and table_write, make assertions (tx_same_address probe)
+   * - R7
+     - The check of spares fails on the first metal-only change that uses a spare. It holds every
+       cluster's count and kinds to the plan and fails on a spare output that drives a net (its own
+       bad case is spare_egress5_nand2_0 driving a net). It runs in CI after detailed placement and
+       among the own checks, so an ECO database cannot pass the own checks. A used spare flop is
+       also a functional flop off every chain, against "every flop but the reset synchronizers and
+       spare flops is a scan flop".
+     - minor
+     - The ECO names the spares that it uses in its own configuration. The check counts those apart
+       and holds the rest to the plan, and the specification says how a used spare flop is counted.
+     - check_spares on an ECO database with one spare used
+   * - R8
+     - The lane arbiter cluster is anchored on the wrong cells. Synthesis flattens the grant into
+       the lane, so u_lane[2].u_arbiter holds only six cells in the placed netlist (the three
+       after_last flops, an AO32, an AOI21 and an OA331). The grant terms are lane cells: _0894_
+       (AND2x2, the block by a write or a slot, fanout 8) and the child grants _1416_ and _1418_
+       (AND2x2, fanout 8 each). The cluster therefore sits by the round robin flops, at no
+       particular distance from the grant. Case tried: stop every child grant while a new signal X
+       is high. The 8 loads of _0894_ move to NAND2 plus INV of the cluster, which the counts allow.
+       But an x1 RVT inverter then drives 8 loads on the grant path that must fit one cycle, and the
+       bank enable path through the same grant has +134.2 ps at bank 0 and an unknown figure in the
+       other lanes (block worst +25.4 ps). For scale, one AO332x1 RVT on that path takes 102.7 ps.
+     - minor
+     - Anchor the lane clusters on the lane's grant cells (u_lane[L] cells in the fan-in of
+       u_ingress[k] grant) rather than on the arbiter's name, and carry a few stronger LVT cells
+       (NAND2x2, INVx3, BUFx4) in each lane cluster.
+     - Spare placement report with the distance from each cluster to its anchor logic, timing of a
+       trial change on a copy of the layout
+   * - R9
+     - An egress pointer change is possible by count but falls on the child_out_ready path. Case
+       tried: advance the read pointer only when X. In u_egress[5] the advance term _0759_ (AND2x2,
+       fanout 13) feeds the 11 AO32 of the read pointer bits and three other cells, and the hold
+       term _0763_ (fanout 11) is the inverse of (filled[1] and transfer) or reset. The change takes
+       NAND2 and INV for the 11 advance pins and one more gate for the hold term, 3 or 4 of the
+       cluster's 11 logic cells. These RVT x1 stages with a fanout of 11 join a path that repair built
+       from SLVT cells (transfer term AND2x4 SLVT, INVx6 SLVT rebuffer), and the cluster's strongest
+       cell is one BUFx2. Case tried: change how far the write pointer moves in one case. The
+       rotation selects are four shared nets of fanout 11 (_1803_, _1802_, _1798_, _1792_) that feed
+       one AO221 or AO332 per bit, so the case must be taken out of one select and added to
+       another, and the entry write enables that use the same ring write terms must follow. That is
+       more than one cluster, with its single AO22, can hold.
+     - minor
+     - State in Spare cells which changes the clusters are sized for (one control term of a few
+       shared nets), that a pointer count change needs new RTL, and add stronger LVT cells as in R8.
+     - Timing of a trial change on a copy of the layout
+   * - R10
+     - A state bit added with a spare flop needs two more cells. DFFHQNx1 has no reset and only a QN
+       output, while every control register in the design is reset synchronously. D must be built
+       as NOR2(reset, not next) and Q as an INV of QN. The flop's clock goes on the module's leaf net,
+       which puts one more load on a balanced leaf that no buffer can be added to.
+     - low
+     - Say so in Spare cells, and count a flop, NOR2 and INV as one state bit when sizing the clusters.
+     - None beyond R7

@@ -479,8 +479,10 @@ an access can be captured at that edge and must then get wait states. ``port_ena
 edge too late for that, so the hold is taken from the first, asynchronously cleared stage of the
 fabric reset synchronizer.
 
-``reset`` drives all other registers, all clock gate enables, the table write strobe path and
-the decision to answer an AHB access with ERROR. Its assertion is therefore synchronous and timed
+``reset`` drives all other registers, the clock gate enables of every register that it clears,
+the table write strobe path and the decision to answer an AHB access with ERROR. The gates of the
+macros and the two gates of the AHB-Lite slave's held data and collector have no reset term, since
+nothing behind them is cleared by a reset and the tables keep their contents. Its assertion is therefore synchronous and timed
 like any register path, and all registers of a domain see it in the same cycle. This matters for
 the table write. If the asynchronous reset reached the four lanes' write strobes directly, they
 could see it in different cycles and the four table copies could differ. With the two further
@@ -770,6 +772,15 @@ sign-off's frozen check can hold them (``base_layers``). A NAND2 with one input 
 cluster's TIEHI net is an inverter, and a NOR2 with one input left on TIELO is one too. A spare
 flop that a change clocks from the leaf clock net of its module is timed like any other flop, but
 it is not on a chain, and the change's record must say so.
+
+A cluster is sized for a change of one control term that a few shared nets carry, such as
+holding a grant or a pointer advance under a new condition (two to four gates). A spare flop has
+no reset and only an inverted output, so one new state bit takes the flop, a NOR2 for the
+synchronous clear and an inverter. A change of how far an egress write pointer moves touches the
+four rotation selects and the entry write enables of the queue, which is more than a cluster
+holds and needs new RTL. The spares are x1 RVT cells, so a change on a path that repair built
+from SLVT cells, such as the egress read pointer behind ``child_out_ready``, must be timed before
+it is taken (design review of release 1.4, R8 to R10).
 
 The spares are counted apart from the design. ``make check_spares`` holds the count and kinds of
 every cluster and of every part to the plan, and fails on a spare input off its tie net, a spare
