@@ -74,3 +74,4 @@ egress-v1,2026-12-22,88f3e03,sign-off timing at 909 ps,23.1,0.0,8.5,,,,,"1.3 RTL
 release-1-3,2026-12-22,ead7d13,release run,23.1,0.0,8.5,none,,,61454,"make signoff SIGNOFF_BARS=--release on a clean clone, empty HOME, eight threads, 69m07s: msr SIGNOFF PASS (28 passed), msr_fast SIGNOFF OPEN (25 passed; open: power, ir), every own check passed; setup at 1.0 GHz +114.1 ps; routed DEF MD5 2c04dc31"
 workload-record,2026-12-22,67cf350,sign-off --only constrained power ir slack exceptions --record,23.1,0.0,8.5,,,,,"msr_fast with the workload mode (hclk 1.818 ns) on the release layout, routed DEF MD5 2c04dc31: power 140.99 mW, drop VDD 1.79% VSS 1.16%, period/clk and period/hclk pass; record of msr_fast written again"
 release-1-3-b,2026-12-22,5377110,release run,23.1,0.0,8.5,none,,,61454,"make signoff SIGNOFF_BARS=--release on a clean clone, empty HOME, eight threads, 2 h 4 min: msr SIGNOFF PASS (29 passed), msr_fast SIGNOFF PASS (29 passed), every own check passed; power 141.0 mW at 1.1 GHz; routed DEF MD5 2c04dc31"
+spares-1-4,2026-12-23,1cf4df5,route,35.8,0.0,13.2,none,0,10148,61682,"607 spare cells and 96 tie cells in 48 clusters (not in the cell count), four threads; flow figures at 909 ps; sign-off constrained design drc lvs structure placement routing pass, early pass; clock skew at SS 85.3 ps over 80; routed DEF MD5 522aaa09"
