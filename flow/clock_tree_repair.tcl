@@ -111,18 +111,20 @@ foreach entry $::sram_clock_gates {
   }
   $pin connect $net
 
-  # Beside the pin, outside the macro, the gate behind the buffer; detailed placement makes them legal.
+  # The buffer beside the pin, outside the macro, and the gate four rows below it, toward the
+  # channel's logic. The clock pins sit at the banks' top corners, where the macro blocks half of
+  # M4, and with the gate beside the buffer global routing overflowed on M4 there.
+  # Detailed placement makes them legal.
   set step [expr {2 * $micron}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $step - [[$buffer getMaster] getWidth]}]
-    set gate_x [expr {$x - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $step}]
-    set gate_x [expr {$x + [[$buffer getMaster] getWidth]}]
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  $gate setLocation $gate_x $pin_y
+  $gate setLocation $x [expr {$pin_y - 4 * $row_height}]
   $gate setPlacementStatus PLACED
   puts "$inst_name/$pin_name: gate $gate_name and buffer [[$nearest getMaster] getName] beside\
     [$nearest getName], [format %.1f [expr {double($best_distance) / $micron}]] um off, fed beside $tap"
