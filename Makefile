@@ -30,9 +30,8 @@ PLACED_NETLIST := $(PLACE_DIR)/msr_placed.v
 PLACED_DEF ?= $(PLACE_DIR)/msr_global.def
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 SIGNOFF = signoff run signoff/msr.toml -j $(THREADS)
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: lint bench synth equivalence early ci FORCE
+.PHONY: lint bench synth equivalence early FORCE
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten only when that hash
@@ -88,28 +87,7 @@ early:
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff_early
 	signoff run signoff/msr_fast.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff_early_fast
 
-# Continuous integration, stage by stage in this order
-# The speed grade's lock, design and bench checks run beside those of msr.
-CI_FAST_CHECKS ?= lock,design,bench
-CI_FAST_LOG = $(BUILD)/signoff_ci_fast.log
-
-ci:
-	signoff run signoff/msr_fast.toml -j 4 --only $(CI_FAST_CHECKS) --out $(BUILD)/signoff_ci_fast > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
-	  $(SIGNOFF) --only $(CI_SIGNOFF_CHECKS); status=$$?; \
-	  wait $$fast; fast_status=$$?; tail -4 $(CI_FAST_LOG); \
-	  test $$status -eq 0 -a $$fast_status -eq 0
-	$(MAKE) lint
-	$(MAKE) bench
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) slvt
-	$(MAKE) vt_classes VT_INPUT=$(PLACED_DEF)
-	$(MAKE) detail_place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) parity_drop
-	$(MAKE) assertions
-	$(MAKE) assertions_negative
+include tests/ci.mk
 
 # Control outputs known after reset
 # The testbench starts from X in four states, on the RTL and on the netlist with the kit's cell
