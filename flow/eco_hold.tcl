@@ -31,6 +31,14 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -skip_cell_moves
 report_worst_slack -min
 pad_hold_ends $hold_margin 10 BUFx2_ASAP7_75t_R 35 400
 report_worst_slack -min
+
+# Port inputs
+# With the macro clock gates, sign-off read the hold of port input paths up to 18 ps worse than
+# this extraction (parent_in_data[9] to u_parent_rx.ready_q at FF: -14.1 ps against +3.6 ps), so
+# paths from the inputs are padded to a margin of 20 ps.
+set port_hold_margin 20
+pad_hold_ends $port_hold_margin 10 BUFx2_ASAP7_75t_R 35 400 [all_inputs -no_clocks]
+report_worst_slack -min
 report_worst_slack -max
 
 # Shift constraints in place of the functional ones

@@ -7,14 +7,19 @@
 # margin gets one delay buffer at a time in front of the one input pin of its hold path that
 # has the most setup slack, the last such pin on a tie, so that only paths through that pin are
 # slowed. A pin is taken only with more setup slack than the buffer's slow delay and the setup
-# margin together. Returns the number of buffers inserted.
+# margin together. Given start points, only paths from them are padded. Returns the number of
+# buffers inserted.
 
-proc pad_hold_ends {hold_margin setup_margin buffer_cell slow_delay most} {
+proc pad_hold_ends {hold_margin setup_margin buffer_cell slow_delay most {starts {}}} {
+  set from {}
+  if {[llength $starts]} {
+    set from [list -from $starts]
+  }
   set inserted 0
   set refused {}
   while {$inserted < $most} {
     set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $hold_margin -sort_by_slack]
+      -slack_max $hold_margin -sort_by_slack {*}$from]
     set chosen ""
     foreach end $ends {
       set end_name [get_full_name [get_property $end endpoint]]
@@ -26,6 +31,11 @@ proc pad_hold_ends {hold_margin setup_margin buffer_cell slow_delay most} {
       foreach point [lrange [get_property $end points] 1 end] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        # a port net that the repairs must keep, behind its placement buffer
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
           continue
         }
         set setup_slack [get_property $pin slack_max]
