@@ -27,3 +27,10 @@ check_spares_negative:
 	! MSR_DEF=$(SPARES_DIR)/no_such_layout.def $(SPARES_CHECK) > $(SPARES_DIR)/missing.log
 	grep '^FAIL  cannot check: cannot read' $(SPARES_DIR)/missing.log
 	@echo "check_spares failed on the lost spares, the connected output and the missing layout, as it must"
+
+# Picture of the spares over the die and macro outlines (gates blue, flops red)
+.PHONY: spares_picture
+spares_picture: $(MSR_ROOT)/doc/spares.png
+
+$(MSR_ROOT)/doc/spares.png: $(ROUTE_DIR)/msr_final.def $(MSR_ROOT)/scripts/spares_picture.py
+	$(PYTHON_EXE) $(MSR_ROOT)/scripts/spares_picture.py $< $@ 900 $(call orfs_value,ADDITIONAL_LEFS)
