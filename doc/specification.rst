@@ -614,8 +614,9 @@ lies under two or three straps of each net, so about 34 stacks of 18 stripes sha
 A V4 to V8 stack with one cut per layer has about 46 ohm (11.8, 11.8, 8.2, 8.2 and 6.3 ohm in the
 kit's extraction values), and with four cuts on V4 and V6 to V8 about 20 ohm, of which the single
 V5 cut is 11.8. That gives about 8 mV, and the M4 stripes between stacks add a few mV. Sign-off
-reads 11.4 mV at the parent buffers, 1.63% of the 0.7 V at which it analyses the grid, and
-under 1.2% elsewhere, against the limit of 2%. The first grid, with half as many straps and single-cut stacks, dropped
+read 11.4 mV at the parent buffers in release 1.3, 1.63% of the 0.7 V at which it analyses the
+grid, and under 1.2% elsewhere, against the limit of 2%. With the macro clocks gated in 1.4 it reads
+8.9 mV (1.27%) at 1.0 GHz. The first grid, with half as many straps and single-cut stacks, dropped
 5.3% there (run record "Static IR drop at the parent buffers"). The macro powers follow the
 customer's 3 mW per bank and 4 mW per parent buffer and are estimates. The 2% is the share of
 this block, because at chip level the drops of the levels add.
@@ -881,8 +882,8 @@ full rate, for the drop analysis. The testbench of release 1.2 is kept unchanged
 It runs ``hclk`` at twice the ``clk`` period, so its workload at 909 ps has ``hclk`` at 1.824 ns.
 The grade's power and drop are therefore judged in a sign-off mode that times the layout with
 ``hclk`` at 1.818 ns beside ``clk`` at 909 ps, every other constraint as in the functional mode.
-The layout meets that mode too, and the power found there (141 mW) is a little above the grade's
-own at 500 MHz.
+The layout meets that mode too, and the power found there (96.1 mW with the macro clocks gated in
+release 1.4, 141 mW in 1.3) is a little above the grade's own at 500 MHz.
 
 **Budget inside the block.** A port's budget counts from the mean clock arrival at the registers.
 An input then has the period less its outside delay and the setup uncertainty: 909 - 550 - 30 =
