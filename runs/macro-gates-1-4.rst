@@ -12,16 +12,16 @@ corner, hold at the fast one), and the skew is ``make check_clock_tree`` at SS.
 Runs
 ----
 
-====== ============================================ ========= ======== ======== ============ ==========
-Run    Change                                        Setup ps  Hold ps  Skew ps  Hold buffers Result
-====== ============================================ ========= ======== ======== ============ ==========
-a      gate alone at the SRAM pin, one level up      -48.5     +13.4    --       --           slew 380-401 ps at the 20 gate outputs (limit 320), ``addr_in[7]`` of lane 0 bank 1 misses
-b      gate and buffer, gate two levels up           +26.7     +12.7    84.6     --           skew over 80 ps: SRAMs 227.9 to 279.8 ps, latest register 312.5 ps
-c      level chosen from placement estimates         +37.3     +11.9    68.3     4,736        estimates put the latest register 40 ps late, so every gate went to the leaf's input; SRAMs 290 to 313 ps, the latest pins
-d      gate and buffer, gate one level up            +25.4     +12.4    71.0     4,370        power 88.10 mW (``msr``) and 96.61 mW (``msr_fast``)
-e      d with the spare cells                        --        --       --       --           global routing overflow of 2 on M4 at the top corner of lane 0 bank 1 (59.3, 74.1)
-f      gate four rows below its buffer               +14.5     +3.6     61.2     4,978        routes clean, but sign-off's hold at FF is -14.1 ps (below)
-====== ============================================ ========= ======== ======== ============ ==========
+=== ======================================== ======== ======= ======= =========== ==========
+Run Change                                   Setup ps Hold ps Skew ps Hold bufs   Result
+=== ======================================== ======== ======= ======= =========== ==========
+a   gate alone at the SRAM pin, one level up -48.5    +13.4   --      --          slew 380-401 ps at the 20 gate outputs (limit 320), ``addr_in[7]`` of lane 0 bank 1 misses
+b   gate and buffer, gate two levels up      +26.7    +12.7   84.6    --          skew over 80 ps: SRAMs 227.9 to 279.8 ps, latest register 312.5 ps
+c   level chosen from placement estimates    +37.3    +11.9   68.3    4,736       estimates put the latest register 40 ps late, so every gate went to the leaf's input; SRAMs 290 to 313 ps, the latest pins
+d   gate and buffer, gate one level up       +25.4    +12.4   71.0    4,370       power 88.10 mW (``msr``) and 96.61 mW (``msr_fast``)
+e   d with the spare cells                   --       --      --      --          global routing overflow of 2 on M4 at the top corner of lane 0 bank 1 (59.3, 74.1)
+f   gate four rows below its buffer          +14.5    +3.6    61.2    4,978       routes clean, but sign-off's hold at FF is -14.1 ps (below)
+=== ======================================== ======== ======= ======= =========== ==========
 
 Run a showed that an ``ICGx1`` cannot drive the 25 fF clock pin of a macro, so each gate drives
 its pin through a buffer of the leaf buffers' size. Run b put the gate where 1.3 put its buffer's
@@ -51,3 +51,9 @@ The flow's ECO had read this end at +3.6 ps, so on port input paths its extracti
 budgets now read hold about 18 ps better than sign-off (1.3: 2 ps). The ECO therefore pads every
 path from an input port to a margin of 20 ps, after the general repair at 3 ps, skipping pins on
 the port nets that the repairs must keep.
+
+With that margin the ECO added 59 buffers on port paths and left one end (``ready_q``, +19.9 ps)
+that no pin on its path could take a buffer for. Its report reads +14.8 ps of setup and +10.7 ps of
+hold, with 5,037 hold buffers in all. That layout (routed DEF MD5 b7c7e6b4) is the one signed off
+(run record "Sign-off of release 1.4"), where sign-off read hold at +2.1 ps at FF. The hold buffers
+are 1,700 more than in 1.3, which the release had aimed to cut; that stays open.

@@ -75,3 +75,7 @@ release-1-3,2026-12-22,ead7d13,release run,23.1,0.0,8.5,none,,,61454,"make signo
 workload-record,2026-12-22,67cf350,sign-off --only constrained power ir slack exceptions --record,23.1,0.0,8.5,,,,,"msr_fast with the workload mode (hclk 1.818 ns) on the release layout, routed DEF MD5 2c04dc31: power 140.99 mW, drop VDD 1.79% VSS 1.16%, period/clk and period/hclk pass; record of msr_fast written again"
 release-1-3-b,2026-12-22,5377110,release run,23.1,0.0,8.5,none,,,61454,"make signoff SIGNOFF_BARS=--release on a clean clone, empty HOME, eight threads, 2 h 4 min: msr SIGNOFF PASS (29 passed), msr_fast SIGNOFF PASS (29 passed), every own check passed; power 141.0 mW at 1.1 GHz; routed DEF MD5 2c04dc31"
 spares-1-4,2026-12-23,1cf4df5,route,35.8,0.0,13.2,none,0,10148,61682,"607 spare cells and 96 tie cells in 48 clusters (not in the cell count), four threads; flow figures at 909 ps; sign-off constrained design drc lvs structure placement routing pass, early pass; clock skew at SS 85.3 ps over 80; routed DEF MD5 522aaa09"
+layout-1-4-d,2026-12-23,cacf1ce,hold ECO (flow report),25.4,0.0,12.4,none,,,,"macro clock gates, gate one level above the leaf with a buffer to the pin; skew 71.0 ps at SS; 4,370 hold buffers; power 88.10 mW (msr) and 96.61 mW (msr_fast) by sign-off's power check alone"
+layout-1-4-e,2026-12-23,88a77f4,global route,,,,2 (M4),,,,"with the spare cells: two gcell edges over capacity on M4 at the top corner of lane 0 bank 1, where gate and buffer stood side by side"
+layout-1-4-f,2026-12-23,8ec15ab,hold ECO (flow report),14.5,0.0,3.6,none,,,,"gate four rows below its buffer; skew 61.2 ps at SS; sign-off --only slack: hold -14.1 ps at FF (parent_in_data[9] to u_parent_rx.ready_q), 3 ends"
+record-1-4,2026-12-23,e4a9ada,sign-off record run,25.9,0.0,2.1,none,,10258.1,63192,"make signoff (record bars) on the working checkout, eight threads, both levels side by side: msr SIGNOFF PASS (28 passed), msr_fast SIGNOFF PASS (28 passed), power 87.65 and 96.12 mW (goals 115.6 and 126.9); setup at 1.0 GHz +116.9 ps; 607 spare cells apart; routed DEF MD5 b7c7e6b4; own checks passed on the same layout"

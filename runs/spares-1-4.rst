@@ -1,5 +1,5 @@
-Spare cells in the layout (spares-1-4)
-======================================
+Spare cells in the layout
+=========================
 
 Release 1.4 adds 607 spare cells for metal-only changes, with 96 tie cells, in 48 clusters beside
 the control logic (specification, Spare cells). This run took the 1.3 RTL through synthesis,
