@@ -769,9 +769,13 @@ from the placed netlist of the spares run. Findings R1 to R10:
        also a functional flop off every chain, against "every flop but the reset synchronizers and
        spare flops is a scan flop".
      - minor
-     - The ECO names the spares that it uses in its own configuration. The check counts those apart
-       and holds the rest to the plan, and the specification says how a used spare flop is counted.
-     - check_spares on an ECO database with one spare used
+     - A change lists the spares that it takes, each with its reason, in ``flow/spares_used.csv``.
+       The check counts them apart, holds the rest to the plan less the used ones, and fails a
+       listed spare that the layout lacks, still leaves unused, or puts on a tie net. The
+       specification (Spare cells) says how a used spare flop is counted.
+     - ``make check_spares_negative``: a DEF case that joins two listed spares of egress queue 5
+       passes (64 checks), a listed output on its tie net, a stale list and a listed spare that is
+       missing fail. No ECO database that uses a spare exists yet.
    * - R8
      - The lane arbiter cluster is anchored on the wrong cells. Synthesis flattens the grant into
        the lane, so u_lane[2].u_arbiter holds only six cells in the placed netlist (the three

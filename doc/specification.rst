@@ -770,9 +770,16 @@ A metal-only change takes the spares it needs from the cluster of the module tha
 takes their inputs off the tie net, connects them and their outputs to the logic, and routes the
 touched nets again. No cell is added, moved or resized, so the base layers stay as they are and
 sign-off's frozen check can hold them (``base_layers``). A NAND2 with one input moved to the
-cluster's TIEHI net is an inverter, and a NOR2 with one input left on TIELO is one too. A spare
-flop that a change clocks from the leaf clock net of its module is timed like any other flop, but
-it is not on a chain, and the change's record must say so.
+cluster's TIEHI net is an inverter, and a NOR2 with one input left on TIELO is one too.
+
+Every change lists the spares it takes in ``flow/spares_used.csv``, one row each with the instance
+name and a short reason. The spare check counts the listed spares as used and holds the rest of
+each cluster and part to the plan less the used ones. A used spare can have its pins on any net
+but a tie net, because an output there would short the tie cell. Only an input that the change
+leaves tied may stay on a tie net, and only on its own cluster's TIELO or TIEHI. A used spare
+flop, clocked from the leaf clock net of its module, is a functional flop that is timed like any
+other but is not on a chain. The scan rule still allows it (Modes and scan), because it remains a
+spare flop and is listed as used.
 
 A cluster is sized for a change of one control term that a few shared nets carry, such as
 holding a grant or a pointer advance under a new condition (two to four gates). A spare flop has
@@ -784,13 +791,15 @@ from SLVT cells, such as the egress read pointer behind ``child_out_ready``, mus
 it is taken (design review of release 1.4, R8 to R10).
 
 The spares are counted apart from the design. ``make check_spares`` holds the count and kinds of
-every cluster and of every part to the plan, and fails on a spare input off its tie net, a spare
-output that drives anything, and a spare flop with scan pins or a clock. It prints the cell count
-with and without the spares. The Vt class check gives spares and their tie cells a class of their
-own (RVT), the SLVT share leaves them out, and the floorplan check lets the spare flops go
-unclocked and counts the spares in the lane channels apart. The spares take 84 um2 (about 0.9% of
-the cell area). With their inputs tied they draw leakage only, about 0.07 uW at TT against about
-67 uW for the other cells, and sign-off's power includes it.
+every cluster and of every part to the plan. It fails on a spare flop with scan pins, on an
+unlisted spare with an input off its tie net (a flop's clock included) or an output that drives
+anything, and on a listed spare that the layout lacks, still leaves tied and open, or puts on a tie
+net that it may not use. It prints the cell count with and without the spares, and the number used.
+The Vt class check gives spares and their tie cells a class of their own (RVT), the SLVT share
+leaves them out, and the floorplan check lets the spare flops go unclocked and counts the spares in
+the lane channels apart. The spares take 84 um2 (about 0.9% of the cell area). With their inputs
+tied they draw leakage only, about 0.07 uW at TT against about 67 uW for the other cells, and
+sign-off's power includes it.
 
 
 Budgets

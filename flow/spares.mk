@@ -14,19 +14,34 @@ check_spares:
 	  status=$$?; grep -E '^(pass|FAIL)  |^Cells: |passed, ' $(SPARES_DIR)/check.log; exit $$status
 
 # The check must fail with the spares of lane 2 lost, with a spare output connected, and without
-# a layout
+# a layout. A change that joins two listed spares must pass. A list of used spares must fail when
+# a listed output is on its tie net, and when it names a spare that the layout leaves out or
+# leaves unused.
 check_spares_negative:
 	mkdir -p $(SPARES_DIR)
 	sed -f $(MSR_ROOT)/tests/cases/spares_lane2_lost.sed $(SPARES_DEF) > $(SPARES_DIR)/lost.def
 	! MSR_DEF=$(SPARES_DIR)/lost.def $(SPARES_CHECK) > $(SPARES_DIR)/lost.log
 	grep '^FAIL  slice 2, middle: 0 spare cells, planned 65 ' $(SPARES_DIR)/lost.log
 	grep '^FAIL  lane2_arbiter: 0 spare cells in slice 2, middle, missing ' $(SPARES_DIR)/lost.log
+	! MSR_SPARES_USED=$(MSR_ROOT)/tests/cases/spares_used_lane2.csv MSR_DEF=$(SPARES_DIR)/lost.def $(SPARES_CHECK) > $(SPARES_DIR)/used_lost.log
+	grep '^FAIL  spare_lane2_arbiter_nor2_1 is listed as used but is not in the layout$$' $(SPARES_DIR)/used_lost.log
 	sed -f $(MSR_ROOT)/tests/cases/spare_output_connected.sed $(SPARES_DEF) > $(SPARES_DIR)/connected.def
 	! MSR_DEF=$(SPARES_DIR)/connected.def $(SPARES_CHECK) > $(SPARES_DIR)/connected.log
 	grep '^FAIL  spare_egress5_nand2_0 Y drives net spare_egress5_low, which must stay open$$' $(SPARES_DIR)/connected.log
+	! MSR_SPARES_USED=$(MSR_ROOT)/tests/cases/spares_used_egress5.csv MSR_DEF=$(SPARES_DIR)/connected.def $(SPARES_CHECK) > $(SPARES_DIR)/short.log
+	grep '^FAIL  spare_egress5_nand2_0 Y shorts the tie net spare_egress5_low$$' $(SPARES_DIR)/short.log
+	sed -f $(MSR_ROOT)/tests/cases/spares_used_egress5.sed $(SPARES_DEF) > $(SPARES_DIR)/used.def
+	MSR_SPARES_USED=$(MSR_ROOT)/tests/cases/spares_used_egress5.csv MSR_DEF=$(SPARES_DIR)/used.def $(SPARES_CHECK) > $(SPARES_DIR)/used.log
+	grep '^pass  spare_egress5_nand2_0 is used (NAND2 of the AND2 in the egress queue 5 case)$$' $(SPARES_DIR)/used.log
+	grep '^pass  spare_egress5_inv_0 is used (inverter of that AND2 on net eco_egress5_and)$$' $(SPARES_DIR)/used.log
+	grep '^pass  egress5: 11 spare cells and 2 used in slice 2, north$$' $(SPARES_DIR)/used.log
+	grep '^Cells: [0-9]* without the spares, 607 spare cells (2 used), 96 tie cells ' $(SPARES_DIR)/used.log
+	! MSR_SPARES_USED=$(MSR_ROOT)/tests/cases/spares_used_lane2.csv MSR_DEF=$(SPARES_DEF) $(SPARES_CHECK) > $(SPARES_DIR)/stale.log
+	grep '^FAIL  spare_lane2_arbiter_nor2_1 is listed as used but every input is tied and its output open, so the list is stale$$' \
+	  $(SPARES_DIR)/stale.log
 	! MSR_DEF=$(SPARES_DIR)/no_such_layout.def $(SPARES_CHECK) > $(SPARES_DIR)/missing.log
 	grep '^FAIL  cannot check: cannot read' $(SPARES_DIR)/missing.log
-	@echo "check_spares failed on the lost spares, the connected output and the missing layout, as it must"
+	@echo "check_spares failed on the lost spares, the connected output, the used output on its tie net, the stale list and the missing layout, and passed the change with two used spares, as it must"
 
 # Picture of the spares over the die and macro outlines (gates blue, flops red)
 .PHONY: spares_picture

@@ -21,6 +21,37 @@ proc result {ok detail} {
 if {[catch {
   set kinds [spare_kinds [expr {[info exists ::env(MSR_SPARE_CELLS)] ? $::env(MSR_SPARE_CELLS) : ""}]]
   set clusters [spare_plan $kinds [expr {[info exists ::env(MSR_SPARE_PLAN)] ? $::env(MSR_SPARE_PLAN) : ""}]]
+
+  # Spares taken by changes, each with its reason
+  set used_file [expr {[info exists ::env(MSR_SPARES_USED)] ? $::env(MSR_SPARES_USED) : [file join $flow_dir spares_used.csv]}]
+  if {![file readable $used_file]} {
+    error "cannot read $used_file"
+  }
+  set used [dict create]
+  set header ""
+  set number 0
+  set channel [open $used_file]
+  foreach line [split [read $channel] \n] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {$header eq ""} {
+      set header $line
+      if {$header ne "instance,reason"} {
+        error "$used_file does not have the columns instance,reason"
+      }
+    } elseif {![regexp {^(spare_[a-z0-9_]+),(.*\S.*)$} $line -> name reason] || [dict exists $used $name]} {
+      error "$used_file line $number cannot be used: $line"
+    } else {
+      dict set used $name [string trim $reason]
+    }
+  }
+  close $channel
+  if {$header eq ""} {
+    error "$used_file has no header"
+  }
+
   foreach lef $::env(MSR_LEFS) {
     read_lef $lef
   }
@@ -71,8 +102,21 @@ proc net_name {net} {
   return [expr {$net eq "NULL" ? "no net" : "net [string map {\\ {}} [$net getName]]"}]
 }
 
+# Cluster whose tie net this is, or none
+proc tie_group {net} {
+  if {$net ne "NULL" && [regexp {^spare_(.+)_(low|high)$} [plain_name $net] -> group] && [dict exists $::planned $group]} {
+    return $group
+  }
+  return ""
+}
+
 # Every spare cell in the layout
+# A used spare is counted in taken rather than found. Its pins may go on any net but a tie net,
+# since an output there shorts the tie cell. Only the inputs that the change leaves tied may stay
+# on their own cluster's tie nets.
 set found [dict create]
+set taken [dict create]
+set idle [dict create]
 set found_ties 0
 set other_cells 0
 set connection_faults 0
@@ -130,13 +174,20 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  dict set found $group $kind $detail $part
+  set is_used [dict exists $used $name]
+  if {$is_used} {
+    dict set taken $group $kind $detail $part
+  } else {
+    dict set found $group $kind $detail $part
+  }
   set expected [dict get $kinds $kind cell]
   if {[$master getName] ne $expected} {
     result 0 "$name is [$master getName], not $expected"
   }
   if {[$master isSequential]} {
-    incr spare_flops
+    if {!$is_used} {
+      incr spare_flops
+    }
     if {[$master findMTerm SI] ne "NULL" || [$master findMTerm SE] ne "NULL"} {
       result 0 "$name is a scan flop, which a chain could take"
       incr connection_faults
@@ -145,54 +196,91 @@ foreach inst [$block getInsts] {
 
   # Inputs on the cluster's tie net of the kind's level, outputs open
   set tie_net "spare_${group}_[dict get $kinds $kind tie]"
+  set untouched 1
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || [plain_name $net] ne $tie_net} {
-        result 0 "$name $pin is on [net_name $net], not on the tie net $tie_net"
-        incr connection_faults
-      }
+      set fault [expr {$net eq "NULL" || [plain_name $net] ne $tie_net}]
+      set message "$name $pin is on [net_name $net], not on the tie net $tie_net"
     } elseif {[$iterm isOutputSignal]} {
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        result 0 "$name $pin drives [net_name $net], which must stay open"
-        incr connection_faults
-      }
+      set fault [expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)}]
+      set message "$name $pin drives [net_name $net], which must stay open"
+    } else {
+      continue
     }
+    set tied_to [tie_group $net]
+    if {$is_used && $tied_to ne "" && [$iterm isOutputSignal]} {
+      result 0 "$name $pin shorts the tie net [plain_name $net]"
+      incr connection_faults
+    } elseif {$is_used && $tied_to ne "" && $tied_to ne $group} {
+      result 0 "$name $pin is on the tie net [plain_name $net] of another cluster"
+      incr connection_faults
+    } elseif {$fault && !$is_used} {
+      result 0 $message
+      incr connection_faults
+    }
+    set untouched [expr {$untouched && !$fault}]
+  }
+  if {$is_used} {
+    dict set idle $name $untouched
   }
 }
 
-# Clusters
+# Used spares: in the layout and connected
+dict for {name reason} $used {
+  set parsed [parse_spare $name]
+  if {[llength $parsed] == 0 || [lindex $parsed 1] eq "tie"} {
+    result 0 "$name is listed as used but is no spare cell of the plan"
+  } elseif {![dict exists $idle $name]} {
+    result 0 "$name is listed as used but is not in the layout"
+  } elseif {[dict get $idle $name]} {
+    result 0 "$name is listed as used but every input is tied and its output open, so the list is stale"
+  } else {
+    result 1 "$name is used ($reason)"
+  }
+}
+
+# Clusters, the used spares apart
 set found_cells 0
+set used_cells 0
 foreach cluster $clusters {
   set group [dict get $cluster group]
   set missing {}
   set count 0
+  set used_count 0
   dict for {kind planned_count} [dict get $cluster counts] {
     for {set index 0} {$index < $planned_count} {incr index} {
       if {[dict exists $found $group $kind $index]} {
         incr count
+      } elseif {[dict exists $taken $group $kind $index]} {
+        incr used_count
       } else {
         lappend missing "${kind}_$index"
       }
     }
   }
   incr found_cells $count
+  incr used_cells $used_count
   foreach level {low high} {
     if {[$block findInst "spare_${group}_tie_$level"] eq "NULL"} {
       lappend missing "tie_$level"
     }
   }
+  set and_used [expr {$used_count ? " and $used_count used" : ""}]
   result [expr {[llength $missing] == 0}] \
-    "$group: $count spare cells in [dict get $cluster part][expr {[llength $missing] ? ", missing [join $missing {, }]" : ""}]"
+    "$group: $count spare cells$and_used in [dict get $cluster part][expr {[llength $missing] ? ", missing [join $missing {, }]" : ""}]"
 }
 
-# Regions: count and mix of kinds by place
+# Regions: count and mix of kinds by place, each kind held to its plan less the used ones
 set placed [dict create]
-dict for {group by_kind} $found {
-  dict for {kind by_index} $by_kind {
-    dict for {index part} $by_index {
-      dict incr placed [list $part $kind]
+set placed_used [dict create]
+foreach {cells tally} [list $found placed $taken placed_used] {
+  dict for {group by_kind} $cells {
+    dict for {kind by_index} $by_kind {
+      dict for {index part} $by_index {
+        dict incr $tally [list $part $kind]
+      }
     }
   }
 }
@@ -200,18 +288,23 @@ set parts [lsort -unique [lmap key [concat [dict keys $region_plan] [dict keys $
 foreach part $parts {
   set mix {}
   set total 0
+  set used_total 0
   set planned_total 0
   set same 1
   foreach kind [dict keys $kinds] {
     set key [list $part $kind]
-    set want [expr {[dict exists $region_plan $key] ? [dict get $region_plan $key] : 0}]
+    set planned_count [expr {[dict exists $region_plan $key] ? [dict get $region_plan $key] : 0}]
+    set used_count [expr {[dict exists $placed_used $key] ? [dict get $placed_used $key] : 0}]
+    set want [expr {$planned_count - $used_count}]
     set have [expr {[dict exists $placed $key] ? [dict get $placed $key] : 0}]
     incr total $have
-    incr planned_total $want
+    incr used_total $used_count
+    incr planned_total $planned_count
     lappend mix [expr {$have == $want ? "$kind $have" : "$kind $have of $want"}]
     set same [expr {$same && $have == $want}]
   }
-  result $same "$part: $total spare cells, planned $planned_total ([join $mix {, }])"
+  set and_used [expr {$used_total ? " and $used_total used" : ""}]
+  result $same "$part: $total spare cells$and_used, planned $planned_total ([join $mix {, }])"
 }
 
 # Connections
@@ -219,7 +312,7 @@ result [expr {$connection_faults == 0}] \
   "$found_cells spare cells and $found_ties tie cells: every input on its cluster's tie net, every output open, $spare_flops flops without scan and clock; $connection_faults faults"
 
 # Cell figures with the spares apart
-puts [format "Cells: %d without the spares, %d spare cells, %d tie cells of the spares (fill, tap, decap and macros not counted)" \
-  $other_cells $found_cells $found_ties]
+puts [format "Cells: %d without the spares, %d spare cells (%d used), %d tie cells of the spares (fill, tap, decap and macros not counted)" \
+  $other_cells [expr {$found_cells + $used_cells}] $used_cells $found_ties]
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
