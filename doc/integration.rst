@@ -284,7 +284,7 @@ Release 1.3 is the speed grade: one new layout from RTL, closed with the main cl
   to the link outputs. A chip at 1.0 GHz reads the same Liberty with its own clock; the block's
   paths then have the slack that the ``msr`` level reports.
 * Power and static drop, the block's own share, are 87.6 mW, 1.27% on VDD and 0.83% on VSS at
-  1.0 GHz, and 96.1 mW, 1.40% and 0.91% at 1.1 GHz, from the record run of 1.4 (1.3: 128.5 and
+  1.0 GHz, and 96.1 mW, 1.40% and 0.91% at 1.1 GHz, from the release run of 1.4 (1.3: 128.5 and
   141.0 mW). The 1.1 GHz figures come from the workload with ``hclk`` at 1.824 ns, as the
   testbench runs it, and are a little above those at 500 MHz. Both rest on the estimated macro
   power, and the macro clocks are gated, so a macro that is not enabled takes no clock energy.
