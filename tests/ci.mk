@@ -15,8 +15,8 @@ CI_RTL_THREADS ?= 2
 CI_FLOW_THREADS ?= $(THREADS)
 
 CI_STEPS := signoff_coverage signoff_mutants lint bench parity_drop assertions assertions_negative \
-  synth place slvt vt_classes detail_place check_spares equivalence early_msr early_fast signoff_bench \
-  signoff_fast
+  synth place slvt vt_classes detail_place check_spares check_spares_negative equivalence early_msr \
+  early_fast signoff_bench signoff_fast
 
 # Every step calls make at one job, so that the flow's stages keep their order.
 CI_MAKE = $(MAKE) -j1 -S --no-print-directory
@@ -40,6 +40,8 @@ ci_command_vt_classes = $(CI_FLOW_MAKE) vt_classes VT_INPUT=$(PLACED_DEF)
 ci_command_detail_place = $(CI_FLOW_MAKE) detail_place
 ci_command_equivalence = $(CI_FLOW_MAKE) equivalence
 ci_command_check_spares = $(CI_FLOW_MAKE) check_spares SPARES_DEF=$(PLACE_DIR)/msr_placed.def
+ci_command_check_spares_negative = $(CI_FLOW_MAKE) check_spares_negative SPARES_DEF=$(PLACE_DIR)/msr_placed.def \
+  SPARES_DIR=$(CI_DIR)/spares_negative
 ci_command_early_msr = $(CI_SIGNOFF_RUN) signoff/msr.toml --early $(PLACED_DEF) --out $(CI_DIR)/early_msr
 ci_command_early_fast = $(CI_SIGNOFF_RUN) signoff/msr_fast.toml --early $(PLACED_DEF) --out $(CI_DIR)/early_fast
 
@@ -57,6 +59,7 @@ ci_slvt: ci_place
 ci_vt_classes: ci_slvt
 ci_detail_place: ci_vt_classes
 ci_check_spares: ci_detail_place
+ci_check_spares_negative: ci_detail_place
 ci_equivalence: ci_check_spares
 ci_early_msr ci_early_fast: ci_place
 ci_signoff_bench ci_signoff_fast: | ci_place
