@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_REPORT_DB) eco_input.sdc
 set ::clock_tree_built 1
+# Wires before the constraints, which pick their port budgets' reference register with the wires
+# loaded, and again after them, as sign-off reads them
+read_spef $::env(RESULTS_DIR)/$::env(ECO_REPORT_SPEF)
 if {$::env(ECO_REPORT_MODE) eq "shift"} {
   read_sdc -mode shift $::env(MSR_SHIFT_SDC)
 } else {
