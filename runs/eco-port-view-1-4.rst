@@ -4,8 +4,8 @@ Port hold in the view of the hold ECO
 On the layout of release 1.4 the hold ECO read port input paths up to 18 ps better at FF than
 sign-off did, where 1.3 had shown about 2 ps. The ECO therefore pads every path from an input port
 to 20 ps (run record "Macro clock gates and the layout of release 1.4"). This record finds the
-cause, and tries the fix on a copy of the 1.4 layout. The fix changes the layout, so it is not in
-release 1.4.
+cause, tries the fix on a copy of the 1.4 layout, and gives the record run of the layout that the
+flow builds with it. The fix changes the layout, so it is not in release 1.4.
 
 Cause
 -----
@@ -67,11 +67,25 @@ The worst hold end at FF is still ``parent_in_data[8]`` to ``u_parent_rx.ready_q
 the ECO read it 3.8 ps worse than sign-off. The 216 buffers on output port paths came, as far as
 we can tell, from the same reference register, which made the hold of output paths look short too.
 
+Record run
+----------
+
+The change then went into the flow. ``make signoff`` with the record bars on a clean clone of it
+(flow files as in the commit that adds this section), with an empty ``HOME`` and eight threads,
+built the same routed DEF as run ``eco-view`` (MD5 63cb4d03c3c741b3fcf2805eacc4110c) and ended::
+
+    SIGNOFF PASS msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS msr_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    every own check passed
+
+and wrote ``runs/signoff.csv`` for this layout. Power is 87.67 mW at ``msr`` (1.4: 87.65) and
+96.15 mW at ``msr_fast`` (96.12), the drop on VDD is 1.27% and 1.40%, as in 1.4, setup is
++118.4 ps at 1.0 GHz and +27.4 ps at 1.1 GHz, hold +8.8 ps, and skew at SS 61.2 ps. The own hold
+report counts 4,811 hold buffers, and the run took 2 hours 35 minutes.
+
 What is open
 ------------
 
-Only timing was signed off on run ``eco-view``. DRC, LVS, IR drop, power and the project's own
-checks were not run on it, and it was not built from a clean checkout at eight threads. The fix
-goes into the next layout, which needs its own record and release runs. Most hold buffers are still
-placed by the repair after the clock tree (2,583 on input ports, 914 at SRAM inputs), whose view
-was not examined here.
+This layout is not a release: it has had no release run, and release 1.4 stays the layout of
+commit 46a728c. Most hold buffers are still placed by the repair after the clock tree (2,583 on
+input ports, 914 at SRAM inputs), whose view was not examined here.

@@ -5,38 +5,38 @@ msr,bench_child_to_parent_cycles,9
 msr,bench_lookups_lost_per_write,4
 msr,bench_lookups_per_cycle,4
 msr,bench_parent_to_child_cycles,9
-msr,cell_area_um2,10258.1
+msr,cell_area_um2,10251.3
 msr,core_area_um2,31969.3
 msr,die_area_um2,33772.5
 msr,excepted_endpoints,32767
 msr,exceptions,19
-msr,hold_slack_ns,0.002104
+msr,hold_slack_ns,0.008832
 msr,max_delays_ns,16
 msr,period_ns,1
-msr,power_mw,87.649
-msr,setup_slack_ns,0.116924
+msr,power_mw,87.6675
+msr,setup_slack_ns,0.118386
 msr,synth_cells,50584
 msr,timed_endpoints,55980
-msr,wire_length_um,636416
+msr,wire_length_um,636314
 msr_fast,bench_child_events_per_cycle,1
 msr_fast,bench_child_to_child_cycles,5
 msr_fast,bench_child_to_parent_cycles,9
 msr_fast,bench_lookups_lost_per_write,4
 msr_fast,bench_lookups_per_cycle,4
 msr_fast,bench_parent_to_child_cycles,9
-msr_fast,cell_area_um2,10258.1
+msr_fast,cell_area_um2,10251.3
 msr_fast,core_area_um2,31969.3
 msr_fast,die_area_um2,33772.5
 msr_fast,excepted_endpoints,46508
 msr_fast,exceptions,19
-msr_fast,hold_slack_ns,0.002104
+msr_fast,hold_slack_ns,0.008832
 msr_fast,max_delays_ns,17.727
 msr_fast,period_ns,0.909
-msr_fast,power_mw,96.1244
-msr_fast,setup_slack_ns,0.025924
+msr_fast,power_mw,96.1447
+msr_fast,setup_slack_ns,0.027386
 msr_fast,synth_cells,50584
 msr_fast,timed_endpoints,83972
-msr_fast,wire_length_um,636416
+msr_fast,wire_length_um,636314
 msr_parity,bench_child_events_per_cycle,1
 msr_parity,bench_child_to_child_cycles,5
 msr_parity,bench_child_to_parent_cycles,9
