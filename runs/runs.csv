@@ -80,5 +80,5 @@ layout-1-4-e,2026-12-23,88a77f4,global route,,,,2 (M4),,,,"with the spare cells:
 layout-1-4-f,2026-12-23,8ec15ab,hold ECO (flow report),14.5,0.0,3.6,none,,,,"gate four rows below its buffer; skew 61.2 ps at SS; sign-off --only slack: hold -14.1 ps at FF (parent_in_data[9] to u_parent_rx.ready_q), 3 ends"
 record-1-4,2026-12-23,e4a9ada,sign-off record run,25.9,0.0,2.1,none,,10258.1,63192,"make signoff (record bars) on the working checkout, eight threads, both levels side by side: msr SIGNOFF PASS (28 passed), msr_fast SIGNOFF PASS (28 passed), power 87.65 and 96.12 mW (goals 115.6 and 126.9); setup at 1.0 GHz +116.9 ps; 607 spare cells apart; routed DEF MD5 b7c7e6b4; own checks passed on the same layout"
 release-1-4,2026-12-23,46a728c,sign-off release run,25.9,0.0,2.1,none,0,10258.1,63192,"make signoff SIGNOFF_BARS=--release from a clean checkout, empty HOME, eight threads, 2 h 32 min: msr SIGNOFF PASS (29 passed), msr_fast SIGNOFF PASS (29 passed), record 21 of 21 at both, power 87.65 and 96.12 mW; every own check passed; routed DEF MD5 b7c7e6b4, the record run's"
-eco-view,2026-12-23,e169bec,hold ECO and sign-off --only timing,27.4,0.0,8.8,none,,,,"1.4 stages to the routed layout (eight threads), hold ECO at four threads with the wires read before the constraints and ports padded to 5 ps; sign-off timing PASS at both levels: setup +118.4 ps at 1.0 GHz, +27.4 at 1.1 GHz, hold +8.8 ps at FF; 4,811 hold buffers (1.4: 5,037); DRC, LVS, IR, power and own checks not run"
+eco-view,2026-12-23,46a728c,hold ECO and sign-off --only timing,27.4,0.0,8.8,none,,,,"working tree of 46a728c with the ECO change of the run record; 1.4 stages to the routed layout (eight threads), hold ECO at four threads with the wires read before the constraints and ports padded to 5 ps; sign-off timing PASS at both levels: setup +118.4 ps at 1.0 GHz, +27.4 at 1.1 GHz, hold +8.8 ps at FF; 4,811 hold buffers (1.4: 5,037); DRC, LVS, IR, power and own checks not run"
 record-eco-view,2026-12-23,a3175b0,sign-off record run,27.4,0.0,8.8,none,,10251.3,,"make signoff (record bars) on a clean clone of the hold ECO change (wires before the functional constraints, port margin 5 ps), empty HOME, eight threads: msr and msr_fast SIGNOFF PASS (28 passed each), power 87.67 and 96.15 mW, setup +118.4 ps at 1.0 GHz; every own check passed, 4,811 hold buffers; routed DEF MD5 63cb4d03; runs/signoff.csv written by this run; no release run"
