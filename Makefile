@@ -18,6 +18,7 @@ include flow/bus_plan.mk
 include flow/stations.mk
 include flow/hold.mk
 include flow/spares.mk
+include flow/gate_enables.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 EGRESS_DEPTH ?= $(shell sed -n 's/^ *parameter int EGRESS_DEPTH *= *\([0-9]*\).*/\1/p' rtl/msr.sv)

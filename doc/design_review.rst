@@ -746,7 +746,8 @@ from the placed netlist of the spares run. Findings R1 to R10:
      - low
      - Mend the gate listing so that it fails when it finds no gate, and record the slack of every
        macro gate enable at SS (setup) and FF (hold) in the run record of the release layout.
-     - Gate enable listing of the routed layout at 909 ps
+     - ``make gate_enables`` at 1000 and 909 ps and ``make gate_enables_negative``, run record
+       "Macro clock gate enables of release 1.4"
    * - R6
      - Macro data held by the gated clock holds. A lane uses a bank's read data only in the cycle
        after its read edge, through the bank multiplexer into the entry register, and the bank

@@ -82,3 +82,4 @@ record-1-4,2026-12-23,e4a9ada,sign-off record run,25.9,0.0,2.1,none,,10258.1,631
 release-1-4,2026-12-23,46a728c,sign-off release run,25.9,0.0,2.1,none,0,10258.1,63192,"make signoff SIGNOFF_BARS=--release from a clean checkout, empty HOME, eight threads, 2 h 32 min: msr SIGNOFF PASS (29 passed), msr_fast SIGNOFF PASS (29 passed), record 21 of 21 at both, power 87.65 and 96.12 mW; every own check passed; routed DEF MD5 b7c7e6b4, the record run's"
 eco-view,2026-12-23,46a728c,hold ECO and sign-off --only timing,27.4,0.0,8.8,none,,,,"working tree of 46a728c with the ECO change of the run record; 1.4 stages to the routed layout (eight threads), hold ECO at four threads with the wires read before the constraints and ports padded to 5 ps; sign-off timing PASS at both levels: setup +118.4 ps at 1.0 GHz, +27.4 at 1.1 GHz, hold +8.8 ps at FF; 4,811 hold buffers (1.4: 5,037); DRC, LVS, IR, power and own checks not run"
 record-eco-view,2026-12-23,a3175b0,sign-off record run,27.4,0.0,8.8,none,,10251.3,,"make signoff (record bars) on a clean clone of the hold ECO change (wires before the functional constraints, port margin 5 ps), empty HOME, eight threads: msr and msr_fast SIGNOFF PASS (28 passed each), power 87.67 and 96.15 mW, setup +118.4 ps at 1.0 GHz; every own check passed, 4,811 hold buffers; routed DEF MD5 63cb4d03; runs/signoff.csv written by this run; no release run"
+gate-enables-1-4,2026-12-23,fad937b,macro clock gate enable listing,,,,,,,,"make gate_enables and gate_enables_negative on the working tree of fad937b, four threads, on the layout of record-eco-view (routed DEF MD5 63cb4d03): 20 gates, worst enable setup at SS +77.4 ps at 909 ps and +168.4 ps at 1000 ps (u_lane[1].u_bank[0]), worst hold at FF +92.6 ps (u_lane[1].u_bank[2]); the layout of 1.4 (b7c7e6b4) within 0.3 ps; every negative case failed for its own reason"
