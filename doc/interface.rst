@@ -178,7 +178,7 @@ the valid and ready ports. Slot 0 of the parent link is bits 31:0 and slot 1 bit
      - out
      - 32
      - hclk
-     - Counter value in the last cycle of a read, 0 in every other cycle
+     - Counter value in the last cycle of a counter read, 0 in every other cycle
    * - ``scan_en``
      - in
      - 1
@@ -399,7 +399,9 @@ An access is sampled at a rising edge of ``hclk`` at which ``ahb_hsel``, ``ahb_h
 BUSY transfer with ``ahb_hsel`` high gets a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_hmastlock`` are not used, so a burst is served as a sequence of single accesses.
 
-Two kinds of access are legal, and all others get an ERROR response.
+Three kinds of access are answered with OKAY, and all others get an ERROR response. A word read of
+the table or of the eight unused counter words is called a zero read below. It returns 0 and has
+no other effect, since the table cannot be read back.
 
 .. list-table::
    :header-rows: 1
@@ -420,15 +422,26 @@ Two kinds of access are legal, and all others get an ERROR response.
      - 0
      - 2
      - returns counter ``ahb_haddr[11:2]`` on ``ahb_hrdata``
+   * - zero read
+     - 0x0000 to 0x0FFC or 0x10E0 to 0x10FC, bits 1:0 zero
+     - 0
+     - 2
+     - returns 0 on ``ahb_hrdata``
 
-The accesses that get ERROR are therefore a table read, a counter write, an address from 0x10E0
-to 0x1FFF (counter index 56 or above), any address from 0x2000 up, any size other than a word, an
-address with bits 1:0 not zero, and any access while the main domain is in reset.
+The accesses that get ERROR are therefore a write from 0x1000 to 0x10FC, any access from 0x1100
+to 0xFFFF, any size other than a word, an address with bits 1:0 not zero, and any access while
+the main domain is in reset. Releases up to 1.4 also answer a zero read with ERROR. From release
+1.5 it ends with OKAY and 0, so that a read sweep of the block's address window, or one 64-word
+burst over the counter words, raises no bus error.
 
-A legal access has one or more wait states and then one OKAY cycle, or the two ERROR cycles when
-the main reset intervenes. An illegal access gets the two ERROR cycles as the first two cycles of
-its data phase, unless the slave is still leaving its own reset (see Reset at the ports), in which
-case wait states come first.
+A table write or counter read has one or more wait states and then one OKAY cycle, or the two
+ERROR cycles when the main reset intervenes. A zero read has no wait state. Its data phase is a
+single OKAY cycle with ``ahb_hrdata`` 0, as for an IDLE transfer, and the next access can be
+sampled at the edge that ends it. For example, a 64-word INCR burst from 0x1000 reads counters 0
+to 55 with wait states each, and words 56 to 63 then take one cycle each. An illegal access gets
+the two ERROR cycles as the first two cycles of its data phase, unless the slave is still leaving
+its own reset (see Reset at the ports), in which case wait states come first. A zero read that is
+sampled while the slave sees the main domain in reset is answered as an illegal access.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +458,11 @@ case wait states come first.
    * - OKAY, last cycle
      - 1
      - 0
-     - counter value for a read, 0 for a write
+     - counter value for a counter read, 0 for a write
+   * - OKAY, only cycle of a zero read
+     - 1
+     - 0
+     - 0
    * - ERROR, first cycle
      - 0
      - 1
@@ -455,10 +472,10 @@ case wait states come first.
      - 1
      - 0
 
-The number of wait states is not fixed, because each access crosses to ``clk`` and back. It
-depends on the phase of the two clocks. A legal access ends within 16 wait states, or within 32
-when its address phase comes in the first 16 ``hclk`` cycles after ``hresetn`` rises. The
-testbench treats a longer data phase as a failure.
+The number of wait states is not fixed, because each table write and counter read crosses to
+``clk`` and back. It depends on the phase of the two clocks. Such an access ends within 16 wait
+states, or within 32 when its address phase comes in the first 16 ``hclk`` cycles after
+``hresetn`` rises. The testbench treats a longer data phase as a failure.
 
 A table write takes its data from ``ahb_hwdata`` in the data phase. The OKAY is given only after
 the write has been issued to the four lanes, so the lookup of any event accepted at a port after
@@ -468,12 +485,20 @@ between the end of the address phase and the OKAY cycle.
 The next access may be sampled in the last cycle of a data phase, as AHB-Lite allows, and
 accesses are performed in the order they are sampled.
 
+A zero read is answered on the ``hclk`` side alone and never reaches the main domain, so a reset
+of either domain cannot change it once it has been sampled. If ``hresetn`` or ``rst_n`` falls in
+its data phase, the ports still show ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0 in
+that cycle. A zero read sampled at the first ``hclk`` edge after ``hresetn`` rises also ends at
+once with OKAY, where a table write or counter read gets wait states. After ``rst_n`` rises, zero
+reads get ERROR up to the same edge as other accesses (see Reset at the ports).
+
 
 Registers and counters
 ----------------------
 
 The slave has no control registers. Its address space holds the connectivity table and 56
-counters.
+counters in 64 counter words. The table is write-only, and a read of it or of the eight words after
+the last counter returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +511,7 @@ counters.
      - Meaning
    * - 0x0000 + 4t, t 0 to 1023
      - ``TABLE[t]``
-     - W
+     - W, reads 0
      - kept through both resets, unknown at power-up
      - Entry for tag ``t``, written to the four table copies together
    * - 0x1000 + 4i, i 0 to 15
@@ -529,6 +554,11 @@ counters.
      - R
      - 0
      - Lookups in lane ``L`` whose entry failed its check bits
+   * - 0x10E0 + 4k, k 0 to 7
+     - none
+     - R
+     - 0
+     - Unused counter words, read as 0
 
 The counters are 32 bits wide, wrap, and are cleared by the main reset only. A counter that rises
 by 1 every cycle wraps after about 4.3 s at 1.0 GHz and 3.9 s at 1.1 GHz, one that rises by 4 after
@@ -648,10 +678,14 @@ cycles. An access whose data phase ends within 8 ``hclk`` cycles after ``rst_n``
 end with OKAY, and then it was performed (a counter read then returns a value from before the
 reset). Any other access in progress when ``rst_n`` falls, and any access while it is low,
 ends with ERROR. A table write that ends with ERROR in this way was performed in all four copies or
-in none. After ``rst_n`` rises, an access whose address phase is sampled at or before the second
-``hclk`` edge after ``clk`` edge 4 (counted as above) still gets the two ERROR cycles at once, and
-accesses sampled from the third such edge on are served. The two-flop synchronizers make this
-boundary exact in simulation. In silicon it can move by one ``hclk`` edge.
+in none. A zero read sampled before the slave sees the reset, which is at most three ``hclk``
+cycles after ``rst_n`` falls, still ends at once with OKAY and 0. That is harmless, since a zero
+read performs nothing. After ``rst_n`` rises, an access whose address phase is sampled at or
+before the second ``hclk`` edge after ``clk`` edge 4 (counted as above) still gets the two ERROR
+cycles at once, and accesses sampled from the third such edge on are served. Zero reads follow the
+same boundary, so one sampled at the second edge gets ERROR and one sampled at the third ends at
+once with OKAY. The two-flop synchronizers make this boundary exact in simulation. In silicon it
+can move by one ``hclk`` edge.
 
 **Fabric reset.** While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, as
 AHB-Lite requires, and the master issues only IDLE transfers. An access in progress when
@@ -661,7 +695,9 @@ none. The main domain goes on routing and counting.
 After ``hresetn`` rises, the slave serves all accesses, including one whose address phase ends at
 the first ``hclk`` edge after the rise. Until its own logic is out of reset and the crossings to
 the main domain are idle, it holds such an access with wait states, and then it performs it. No
-access is lost and none is answered OKAY without its effect.
+access is lost and none is answered OKAY without its effect. A zero read needs neither, so one
+sampled at the first edge after the rise ends at once with OKAY and 0. Only while the slave also
+sees the main domain in reset does it get wait states and then ERROR, like an illegal access.
 
 
 Scan

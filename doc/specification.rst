@@ -358,10 +358,19 @@ write port.
 AHB-Lite slave and clock crossings
 ----------------------------------
 
-The slave runs on ``hclk``. It serves table writes at 0x0000 to 0x0FFF and counter reads from
-0x1000, and gives ERROR to everything else. The map, the legal accesses and the data phase are in
-the interface document, sections AHB-Lite slave and Registers and counters. The tag is
-``haddr[11:2]`` and the counter index is also ``haddr[11:2]``.
+The slave runs on ``hclk``. It serves table writes at 0x0000 to 0x0FFF and counter reads at
+0x1000 to 0x10DC. A word read of the table or of counter words 56 to 63 (0x10E0 to 0x10FC), called
+a zero read, ends with OKAY and 0, and everything else gets ERROR. Releases up to 1.4 answer zero
+reads with ERROR as well. The map, the accesses and the data phase are in the interface document,
+sections AHB-Lite slave and Registers and counters. The tag is ``haddr[11:2]`` and the counter
+index is also ``haddr[11:2]``.
+
+While the slave's synchronized view of the main reset is low, the decode does not take a zero read
+as an access at all. The slave treats the cycle like an IDLE transfer, so the zero read starts no
+handshake and gets no wait state, not even at the first edge after ``hresetn`` rises, and once it
+is sampled a reset of either domain cannot reach it. While that view is high, a zero read is taken
+like any other access and gets ERROR, so the boundary after a main reset alone is the same for
+every access.
 
 Table writes and counter reads cross between ``hclk`` and ``clk`` by a request and acknowledge
 handshake. The held tag, entry, index and counter value stay stable while the request is up and
@@ -506,7 +515,7 @@ on routing and counting, bad events included, and the tables keep their contents
 caught by ``hresetn`` is performed in all four copies or in none, because it is issued by a single
 register load in the west column. After ``hresetn`` rises, the slave holds the first access with
 wait states until its own state is out of reset and the acknowledges read idle, and then performs
-it.
+it. A zero read at that edge is answered at once, since it does not use the crossings.
 
 
 Modes and scan
