@@ -214,6 +214,9 @@ parity_drop: $(PARITY_DROP_DESIGN)
 # Clock gating of the counters, on the RTL and the netlists
 include tests/clock_gates.mk
 
+# Release 1.5, the read-as-zero change on the routed layout of the base
+include eco/read_zero.mk
+
 # Assertions on the parent buffers, bound into the RTL
 include tests/assertions.mk
 
@@ -223,8 +226,8 @@ include tests/assertions.mk
 
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := scan_sim check_clock_tree check_bus_layers slvt vt_classes xcheck clock_gates check_views hold_report \
-  equivalence parity_drop assertions check_stations check_pins check_global_route check_spares
-OWN_CHECK_VARS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+  equivalence parity_drop assertions check_stations check_pins check_global_route check_spares gate_enables
+OWN_CHECK_VARS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SPARES_USED=$(SPARES_NONE) \
   SLVT_INPUTS="$(SYNTHESIZED_NETLIST) $(ROUTE_DIR)/msr_final.def" \
   HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ROUTE_DIR)/msr_final.spef HOLD_SDC=constraints/msr_func.sdc \
   HOLD_LOGS="$(PLACE_DIR)/logs/asap7/msr/base/4_1_cts.log $(PLACE_DIR)/logs/asap7/msr/base/5_1_grt.log $(PLACE_DIR)/logs/asap7/msr/eco/6_0_eco.log" \
@@ -234,20 +237,24 @@ own_checks:
 	@rm -f $(BUILD)/own_checks.failed
 	@for check in $(OWN_CHECKS); do echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo $$check >> $(BUILD)/own_checks.failed; done
+	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.5"; \
+	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo "$$check of release 1.5" >> $(BUILD)/own_checks.failed; done
 	@test ! -s $(BUILD)/own_checks.failed || { echo "failed: $$(cat $(BUILD)/own_checks.failed)"; exit 1; }
 
-# One layout, signed off at two levels side by side, each on half the threads: msr at the
-# specification's 1.0 GHz and msr_fast at the speed grade's 1.1 GHz. Much of each run is on one
-# thread, so the two together take little longer than one. SIGNOFF_BARS is --record while
-# working, and --release for a release, whose figures must then lie within the record. A level
-# named in SIGNOFF_OPEN_LEVELS has items open in tb/pending: the release bars fail any open item,
-# so it runs with --record, and its verdict may be OPEN. No level has an open item now.
-SIGNOFF_LEVELS := msr msr_fast
+# Two layouts, each signed off at two levels, all four side by side on a quarter of the threads
+# each: the base at msr (the specification's 1.0 GHz) and msr_fast (the speed grade's 1.1 GHz),
+# and release 1.5, the read-as-zero ECO on the base's routed database, at msr_eco and
+# msr_fast_eco with the same limits. Much of each run is on one thread, so the four together take
+# little longer than one. SIGNOFF_BARS is --record while working, and --release for a release,
+# whose figures must then lie within the record. A level named in SIGNOFF_OPEN_LEVELS has items
+# open in tb/pending: the release bars fail any open item, so it runs with --record, and its
+# verdict may be OPEN. No level has an open item now.
+SIGNOFF_LEVELS := msr msr_fast msr_eco msr_fast_eco
 SIGNOFF_BARS ?= --record
 SIGNOFF_OPEN_LEVELS ?=
-SIGNOFF_LEVEL_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_LEVEL_THREADS ?= $(shell echo $$(( ($(THREADS) + 3) / 4 )))
 
-signoff: gds
+signoff: gds read_zero_gds read_zero_synth
 	rm -f $(SIGNOFF_DIR).failed $(SIGNOFF_DIR).verdicts
 	mkdir -p $(BUILD)/signoff
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -264,6 +271,8 @@ signoff: gds
 	done
 	@for check in $(OWN_CHECKS); do echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo "$$check" >> $(SIGNOFF_DIR).failed; done
+	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.5"; \
+	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo "$$check of release 1.5" >> $(SIGNOFF_DIR).failed; done
 	@cat $(SIGNOFF_DIR).verdicts
 	@test ! -s $(SIGNOFF_DIR).failed || { echo "failed:"; cat $(SIGNOFF_DIR).failed; exit 1; }
 	@echo "every own check passed"
