@@ -819,3 +819,91 @@ from the placed netlist of the spares run. Findings R1 to R10:
      - low
      - Say so in Spare cells, and count a flop, NOR2 and INV as one state bit when sizing the clusters.
      - None beyond R7
+
+
+Review of release 1.5
+---------------------
+
+Release 1.5 answers a word read of the table or of counter words 56 to 63 with OKAY and zero
+data, as a metal-only change of eight spare cells on the routed layout of the base. A fresh
+review was given only the specification, the interface, this review and the diff with the ECO's
+reports (the stage's log, the equivalence runs and sign-off's timing of the ECO layout at the
+speed grade). It compared the gate-level patch with the RTL over all 2^20 values of the address,
+``ahb_hwrite`` and ``ahb_hsize``, ran the patched testbench on the RTL and on the ECO netlist, and
+tried five RTL mutants of the new decode against it. Findings F1 to F9:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 9 22 14
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The decode holds at every boundary (0x0000, 0x0FFC, 0x0FFE, 0x1000, 0x10DC, 0x10E0,
+       0x10FC, 0x10FE, 0x1100, 0x1FFC, 0x2000, 0x2FFC, 0x4000, 0x8000, 0xFFFC) for both
+       directions and every size. The RTL, the eight spares on the base's nets and the bench's model
+       agree on all 2^20 cases.
+     - none, holds
+     - none
+     - ``test=errors``, ``test=counters`` (burst), equivalence of the ECO netlist
+   * - F2
+     - No run read 0x4000 to 0x4FFC, 0x8000 or 0xC000. A mutant that decodes the table window
+       from ``ahb_haddr[13:12]`` alone passed all twelve runs, though it answers such reads OKAY.
+       Those bits reach the change only through the new NOR2 of ``ahb_haddr[15:14]``.
+     - low (test)
+     - ERROR reads at 0x4000, 0x4FFC, 0x8000, 0xC000 and 0x30E0 added to ``test=errors``
+     - ``test=errors`` fails on the mutant (illegal access to 4000 was answered OKAY)
+   * - F3
+     - No run read 0x11E0, 0x12E0, 0x14E0 or 0x18E0. A mutant that compares only
+       ``ahb_haddr[8:5]`` with 0111 passed all twelve runs and answers 0x12E0 OKAY.
+     - low (test)
+     - ERROR reads at those four addresses added to ``test=errors``
+     - ``test=errors`` fails on the mutant (illegal access to 12e0 was answered OKAY)
+   * - F4
+     - The overlap of both resets was never simulated: a zero read sampled at the first edge
+       after ``hresetn`` rises while the slave still sees the main reset. The interface gives
+       wait states and then ERROR. A mutant that also answers zero reads while ``hclk_reset`` is
+       high passed all twelve runs.
+     - low (test)
+     - ``test=main_reset`` ends with both resets overlapping: zero reads during the main reset,
+       at the first edge after ``hresetn`` and after both releases
+     - ``test=main_reset`` fails on the mutant (got OKAY after 0 wait states)
+   * - F5
+     - Two comments of the ECO stage misstated the base's decode nets: the OR4 is also low for a
+       word access at 0x4000, and the OR5 for a read at 0x30E0. The logic was right, since the
+       new NOR2 adds ``ahb_haddr[15:14]`` and the OR4 already holds ``ahb_haddr[13]``.
+     - cosmetic
+     - Comments corrected
+     - none needed
+   * - F6
+     - ``ahb_haddr``, ``ahb_hsize`` or ``ahb_hwrite`` changing while ``ahb_hsel`` or
+       ``ahb_hready`` is low cannot change the state, since the new strobe is the old one ANDed
+       with a term, and the old one holds ``ahb_hsel`` and ``ahb_hready``.
+     - none, holds
+     - none
+     - equivalence of the ECO netlist
+   * - F7
+     - Each reset alone and both overlapping match the interface. The slave sees ``rst_n`` fall at
+       most three ``hclk`` cycles later, and a zero read sampled before then ends OKAY, which
+       performs nothing.
+     - none, holds
+     - none
+     - ``test=main_reset``, ``test=fabric_reset``
+   * - F8
+     - The x1 spares drive at most 3.8 fF (the AO22, into the strobe's hold buffer and an AND2) at
+       a 50 ps slew at SS, against 46 fF and 320 ps. The rerouted input nets are 28 to 39 um.
+     - none, holds
+     - none
+     - sign-off electrical of both ECO levels
+   * - F9
+     - Every path through the new gates meets timing. The worst, ``ahb_haddr[14]`` through the
+       OR4, OR5, five spares and the hold buffer to ``state[0]``, has +185.7 ps at SS in the
+       grade's workload mode (``hclk`` 1.818 ns) and +367.7 ps in func. It was 89 ps better
+       before the change.
+     - none, holds
+     - none
+     - sign-off slack of both ECO levels (run record "Fit of the release 1.5 change on the
+       spares of the base layout")

@@ -239,7 +239,7 @@
      logic [15:0] quiet_children = 16'h1020;
      int pool [$];
      int tags [$];
-@@ -1133,7 +1173,7 @@
+@@ -1133,11 +1173,53 @@
      board.strict[5] = 1;
      board.strict[12] = 1;
  
@@ -248,7 +248,53 @@
        main_reset_iteration(i, assert_phase[i], release_phase[i], pool, written_tag, first_tag,
                             probe_tag_number, entry_five, entry_twelve);
      end
-@@ -1152,6 +1192,8 @@
+     traffic_on = 0;
++    zero_read_both_resets();
++  endtask
++
++  // Both resets overlapping. A zero read sampled at the first edge after hresetn rises, while the
++  // slave still sees the main reset, gets wait states and then ERROR, the next one ERROR at once,
++  // and one after both releases OKAY and 0 at once.
++  task automatic zero_read_expected(string when, ahb_item_t result, bit error, bit waits);
++    if (!result.done || result.error != error || (result.waits != 0) != waits)
++      mismatch($sformatf("zero read %s got %s after %0d wait states with %08h", when,
++                         result.error ? "ERROR" : "OKAY", result.waits, result.rdata));
++  endtask
++
++  task automatic zero_read_both_resets();
++    ahb_item_t result;
++    @(posedge clk);
++    #(0.3 * period_ns);
++    rst_n = 1'b0;
++    board.flush();
++    repeat (8) @(posedge hclk);
++    ahb_single(ahb_item(0, 16'h0000), result);
++    zero_read_expected("during the main reset", result, 1, 0);
++    @(posedge hclk);
++    #(0.3 * period_ns);
++    hresetn = 1'b0;
++    repeat (4) @(posedge hclk);
++    #(0.3 * period_ns);
++    hready_forced = 1'b1;
++    release_force = 1;
++    hresetn = 1'b1;
++    ahb_single(ahb_item(0, 16'h10FC), result);
++    zero_read_expected("at the first edge after hresetn, main reset seen", result, 1, 1);
++    ahb_single(ahb_item(0, 16'h0FFC), result);
++    zero_read_expected("after hresetn, main reset seen", result, 1, 0);
++    repeat (8) @(posedge hclk);
++    @(posedge clk);
++    #(0.4 * period_ns);
++    rst_n = 1'b1;
++    repeat (12) @(posedge hclk);
++    ahb_single(ahb_item(0, 16'h10E0), result);
++    zero_read_expected("after both resets", result, 0, 0);
++    if (result.rdata !== '0) mismatch("zero read after both resets returned data");
++    cycles(12);
+   endtask
+ 
+   task automatic main_reset_iteration(int i, real assert_phase, real release_phase, int pool [$],
+@@ -1152,6 +1234,8 @@
      logic [31:0] probe_old;
      logic [31:0] probe_new;
      bit in_flight_done;
@@ -257,7 +303,7 @@
  
      randomize_traffic(pool);
      for (int c = 0; c < CHILDREN; c++) begin
-@@ -1168,7 +1210,19 @@
+@@ -1168,7 +1252,19 @@
  
      // accesses caught by the reset
      in_flight_done = 1;
@@ -278,7 +324,7 @@
        probe_old = board.routes.read(probe_tag_number);
        probe_new = (probe_old == entry_five) ? entry_twelve : entry_five;
        foreach (probe_children[k]) child_offer[probe_children[k]] = 100;
-@@ -1199,14 +1253,29 @@
+@@ -1199,14 +1295,29 @@
      #(assert_phase * period_ns);
      before_reset = board.counts.value[CHILD_IN];
      rst_n = 1'b0;
@@ -309,7 +355,7 @@
        if (!in_flight.done) mismatch("table write caught by rst_n did not end");
      end else if (i == 3) begin
        if (!in_flight.done) mismatch("counter read caught by rst_n did not end");
-@@ -1219,6 +1288,9 @@
+@@ -1219,6 +1330,9 @@
      repeat (8) @(posedge hclk);
      read_counter(CHILD_IN + 3, value, result);
      if (!result.done || !result.error) mismatch("counter read during main reset did not get ERROR");
@@ -319,7 +365,7 @@
      if (i == 1) begin
        ahb_single(ahb_item(1, TABLE_BASE + 16'(written_tag * 4), entry_twelve), result);
        if (!result.done || !result.error) mismatch("table write during main reset did not get ERROR");
-@@ -1235,6 +1307,14 @@
+@@ -1235,6 +1349,14 @@
      release_late_children = '0;
      release_parent = 0;
      if (i == 4) send_release_events();
@@ -334,7 +380,7 @@
      @(posedge clk);
      #(release_phase * period_ns);
      rst_n = 1'b1;
-@@ -1256,8 +1336,8 @@
+@@ -1256,8 +1378,8 @@
        // later, so probes taken at the first transfer and long after agree.
        probe_tag(probe_tag_number, probe_old, probe_new, in_flight.done && !in_flight.error,
                  "table write caught by rst_n, probed at the first transfer after the reset");
@@ -345,7 +391,7 @@
      end
  
      // counters cleared, apart from the events taken since the release
-@@ -1301,7 +1381,7 @@
+@@ -1301,7 +1423,7 @@
      int first_tag = tag_at(2, 101);
      logic [31:0] entry_five = make_entry(16'h0020, 1'b0, '0, 1'b0);
      logic [31:0] entry_twelve = make_entry(16'h1000, 1'b0, '0, 1'b0);
@@ -354,7 +400,7 @@
      int fourteen_count = 11;
      int fifteen_count = 7;
      logic [31:0] value;
-@@ -1334,11 +1414,14 @@
+@@ -1334,11 +1456,14 @@
      traffic_on = 1;
      cycles(50);
  
@@ -370,7 +416,7 @@
        logic [31:0] old_entry = board.routes.read(written_tag);
        logic [31:0] new_entry = (old_entry == entry_five) ? entry_twelve : entry_five;
        logic [31:0] first_old = board.routes.read(first_tag);
-@@ -1348,17 +1431,34 @@
+@@ -1348,17 +1473,34 @@
        bit early_probed;
  
        // access caught by hresetn
@@ -406,7 +452,7 @@
        sent_before = 0;
        for (int d = 0; d < PORTS; d++) sent_before += sent[d];
        wait (caught_done);
-@@ -1372,8 +1472,8 @@
+@@ -1372,8 +1514,8 @@
  
        // A write abandoned by hresetn has been performed or not by the time hresetn rises, so a
        // probe taken then and one taken later agree.
@@ -417,7 +463,7 @@
          fork
            begin
              probe_tag(written_tag, old_entry, new_entry, caught.done && !caught.error,
-@@ -1385,7 +1485,7 @@
+@@ -1385,7 +1527,7 @@
        end
  
        // release, with an access in the first hclk cycle after it
@@ -426,7 +472,7 @@
          hready_forced = 1'b1;
          release_force = 1;
          hresetn = 1'b1;
-@@ -1399,6 +1499,12 @@
+@@ -1399,6 +1541,12 @@
            ahb_single(ahb_item(1, COUNTER_BASE + 16'((CHILD_IN + 14) * 4), 32'h0), result);
            if (!result.done || !result.error)
              mismatch("counter write in the first cycle after hresetn did not get ERROR");
@@ -439,7 +485,7 @@
          end else begin
            read_counter(CHILD_IN + 14, value, result);
            if (!result.done || result.error)
-@@ -1424,7 +1530,7 @@
+@@ -1424,7 +1572,7 @@
                             fifteen_count));
  
        // table entries all old or all new, and unchanged since hresetn rose
@@ -448,7 +494,7 @@
          logic [31:0] settled;
          wait (early_probed);
          settled = board.routes.read(written_tag);
-@@ -1751,6 +1857,16 @@
+@@ -1751,6 +1899,16 @@
      else if (result.waits != 0) mismatch($sformatf("%s got ERROR after wait states", what));
    endtask
  
@@ -465,7 +511,7 @@
    task automatic test_errors();
      int good [4];
      int bad [4];
-@@ -1778,11 +1894,18 @@
+@@ -1778,11 +1936,18 @@
      write_entries(tags, entries);
      board.set_strict(1);
  
@@ -487,7 +533,7 @@
      expect_error(ahb_item(0, 16'h1FFC), "counter read of index 1023");
      expect_error(ahb_item(0, 16'h2000), "read at 0x2000");
      expect_error(ahb_item(1, 16'h2000, 32'hFFFF_FFFF), "write at 0x2000");
-@@ -1796,6 +1919,12 @@
+@@ -1796,6 +1961,23 @@
      expect_error(ahb_item(1, TABLE_BASE + 16'(good[2] * 4) + 16'd2, 32'h0), "unaligned table write");
      expect_error(ahb_item(0, COUNTER_BASE + 16'd1, 32'h0), "unaligned counter read");
      expect_error(ahb_item(0, COUNTER_BASE + 16'd6, 32'h0), "unaligned counter read");
@@ -497,10 +543,21 @@
 +    expect_error(ahb_item(0, 16'h10FE, 32'h0, 3'd1), "halfword read of counter word 63");
 +    expect_error(ahb_item(0, 16'h0FFE, 32'h0), "unaligned table read");
 +    expect_error(ahb_item(0, 16'h10E1, 32'h0), "unaligned read of counter word 56");
++
++    // reads beside the two windows, set apart by the upper or the index bits alone
++    expect_error(ahb_item(0, 16'h4000), "read at 0x4000");
++    expect_error(ahb_item(0, 16'h8000), "read at 0x8000");
++    expect_error(ahb_item(0, 16'hC000), "read at 0xC000");
++    expect_error(ahb_item(0, 16'h4FFC), "read at 0x4FFC");
++    expect_error(ahb_item(0, 16'h30E0), "read at 0x30E0");
++    expect_error(ahb_item(0, 16'h11E0), "read at 0x11E0");
++    expect_error(ahb_item(0, 16'h12E0), "read at 0x12E0");
++    expect_error(ahb_item(0, 16'h14E0), "read at 0x14E0");
++    expect_error(ahb_item(0, 16'h18E0), "read at 0x18E0");
  
      // IDLE, BUSY and unselected transfers
      ahb_single(ahb_item(1, TABLE_BASE + 16'(good[3] * 4), 32'h0, 3'd2, 2'b00), result);
-@@ -1807,7 +1936,7 @@
+@@ -1807,7 +1989,7 @@
      ahb_single(ahb_item(0, COUNTER_BASE + 16'(CHILD_IN * 4), 32'h0, 3'd2, 2'b11), result);
      if (!result.done || result.error) mismatch("SEQ counter read was not answered OKAY");
  
@@ -509,7 +566,7 @@
      ahb_items.delete();
      ahb_items.push_back(ahb_item(0, 16'h3000));
      ahb_items.push_back(ahb_item(0, COUNTER_BASE + 16'(PARENT_IN * 4)));
-@@ -1815,17 +1944,31 @@
+@@ -1815,17 +1997,31 @@
      ahb_items.push_back(ahb_item(0, TABLE_BASE + 16'(good[1] * 4)));
      ahb_items.push_back(ahb_item(1, COUNTER_BASE + 16'(UP_DROP * 4)));
      ahb_items.push_back(ahb_item(0, COUNTER_BASE + 16'(UP_DROP * 4)));
@@ -547,7 +604,7 @@
        send_child(lane_children[lane], good[3]);
      end
      wait_delivered();
-@@ -2076,7 +2219,8 @@
+@@ -2076,7 +2272,8 @@
    // its lane sends to entries that fail their check. That drives every CHILD_DROP past 2^15, the
    // other counters of every child past 2^8, and CHILD_IN of the eight busy children, CHILD_PARITY
    // of the first four, UP_DROP and the counters of the lanes and the parent link past 2^14. All
@@ -557,7 +614,7 @@
  
    task automatic test_counters();
      int heavy [4] = '{8, 10, 12, 14};
-@@ -2111,6 +2255,7 @@
+@@ -2111,6 +2308,7 @@
          while (reading) begin
            check_counter_window(index, counter_slack(index));
            index = (index + 1) % COUNTERS;
@@ -565,7 +622,7 @@
          end
          reader_done = 1;
        end
-@@ -2894,7 +3039,7 @@
+@@ -2894,7 +3092,7 @@
        held_child[c] = 0;
        held_child_data[c] = '0;
      end

@@ -174,9 +174,9 @@ foreach name $listed {
 }
 
 # Nets of the base decode
-# The base decode leaves a word access below 0x2000 with bits 1:0 zero as the only one with
-# not_word low, and a read of the counter words below 64 as the only one with not_counter_read
-# low. The access strobe is hsel, htrans[1] and hready, and the second flop of the main reset
+# In the base decode not_word is low for a word access with haddr[1:0] and haddr[13] zero, and
+# not_counter_read for a read with haddr[12] one and haddr[15:14] and haddr[11:8] zero. The
+# access strobe is hsel, htrans[1] and hready, and the second flop of the main reset
 # synchronizer gives the slave's view of the main reset, inverted on QN.
 set hsize0 [port_buffered {ahb_hsize[0]}]
 set hsize2 [port_buffered {ahb_hsize[2]}]
