@@ -292,3 +292,27 @@ Release 1.3 is the speed grade: one new layout from RTL, closed with the main cl
   are open and their inputs tied, so the views show no pin or arc of theirs.
 * The placement, the clock tree, the scan chains and the hold repair are new, so the chain file,
   the netlists and the views of 1.3 replace those of 1.2.
+
+
+From release 1.4 to 1.5
+-----------------------
+
+Release 1.5 is a metal-only change of the base layout (the layout that the hold ECO of 1.4 gives
+since it reads the wires before the constraints, routed DEF MD5 63cb4d03). Eight spare cells of
+the AHB-Lite slave's cluster are connected and 20 nets are routed again. No cell is added,
+removed, moved or resized, so the base layers of 1.5 are those of the base, fill included.
+
+* Nothing changes at the pins. The outline, the pins, their layers and their order are those of
+  1.0 (``make check_pins`` on the ECO's DEF and abstract), and the LEF of 1.5 equals the base's
+  apart from its header line.
+* A word read of the table (0x0000 to 0x0FFC) or of counter words 56 to 63 (0x10E0 to 0x10FC)
+  now ends at once with OKAY and ``ahb_hrdata`` 0, where 1.4 answered ERROR. A read sweep of the
+  block's window, or a 64-word burst over the counter words, therefore raises no bus error. Such
+  a read has no wait state and no other effect. While the slave sees the main domain in reset it
+  gets ERROR like any other access (interface, AHB-Lite slave). Every other access, the wait
+  state bounds and the ERROR cases outside the two windows are as in 1.4.
+* The new gates sit on the AHB-Lite input paths, which keep their budget of 1.0 ns. The worst of
+  them has +185.7 ps at SS with ``hclk`` at 1.818 ns, 89 ps less than before the change.
+* The netlist, the parasitics, the Liberty and the constraints of the views are written again
+  from the ECO's layout (``make views`` with the release's own folder, see the README). The scan
+  chains and the chain file are those of the base.
