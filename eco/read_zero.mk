@@ -159,7 +159,7 @@ read_zero_equivalence_negative:
 # The spare check takes the spares that flow/spares_used.csv lists.
 ZERO_OWN_CHECKS := read_zero_bench read_zero_equivalence check_spares scan_sim check_clock_tree check_bus_layers \
   check_stations check_pins check_views vt_classes slvt xcheck
-ZERO_OWN_CHECK_VARS = ROUTE_DIR=$(ZERO_ROUTE) VIEWS_RESULTS=$(ZERO_RESULTS) VIEWS_DIR=$(ZERO_DIR)/views \
+ZERO_OWN_CHECK_VARS = $(ZERO_VIEW_VARS) \
   SPARES_DIR=$(ZERO_DIR)/spares SPARES_USED=$(MSR_ROOT)/flow/spares_used.csv \
   SCAN_NETLIST=$(ZERO_RESULTS)/6_final.v SCAN_DIR=$(ZERO_DIR)/scan BUS_LAYERS_DIR=$(ZERO_DIR)/bus_layers \
   STATIONS_DIR=$(ZERO_DIR)/stations VT_DIR=$(ZERO_DIR)/vt_classes \
@@ -173,3 +173,17 @@ read_zero_own_checks:
 	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.5"; \
 	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo $$check >> $(ZERO_DIR)/own_checks.failed; done
 	@test ! -s $(ZERO_DIR)/own_checks.failed || { echo "failed: $$(cat $(ZERO_DIR)/own_checks.failed)"; exit 1; }
+
+# Hand-off views of release 1.5
+# make views writes those of the ECO's layout beside the base's, in the release's own folder,
+# by the same rules.
+ZERO_VIEW_VARS = ROUTE_DIR=$(ZERO_ROUTE) VIEWS_RESULTS=$(ZERO_RESULTS) VIEWS_DIR=$(ZERO_DIR)/views ZERO_VIEWS_INNER=1
+
+.PHONY: read_zero_views
+
+ifndef ZERO_VIEWS_INNER
+views: read_zero_views
+endif
+
+read_zero_views: $(ZERO_ROUTE)/msr_final.gds
+	$(MAKE) --no-print-directory views $(ZERO_VIEW_VARS)
