@@ -157,8 +157,8 @@ read_zero_equivalence_negative:
 # Own checks of release 1.5, beside those of the base in the Makefile's sign-off
 # The layout checks read the ECO's layout and write their results under the release's folder.
 # The spare check takes the spares that flow/spares_used.csv lists.
-ZERO_OWN_CHECKS := read_zero_bench read_zero_equivalence check_spares scan_sim check_clock_tree check_bus_layers \
-  check_stations check_pins check_views vt_classes slvt xcheck
+ZERO_OWN_CHECKS := read_zero_bench read_zero_equivalence check_spares scan_sim check_clock_tree check_bus_layers check_views \
+  check_stations check_pins vt_classes slvt xcheck
 ZERO_OWN_CHECK_VARS = $(ZERO_VIEW_VARS) \
   SPARES_DIR=$(ZERO_DIR)/spares SPARES_USED=$(MSR_ROOT)/flow/spares_used.csv \
   SCAN_NETLIST=$(ZERO_RESULTS)/6_final.v SCAN_DIR=$(ZERO_DIR)/scan BUS_LAYERS_DIR=$(ZERO_DIR)/bus_layers \
