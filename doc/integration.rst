@@ -303,8 +303,8 @@ the AHB-Lite slave's cluster are connected and 20 nets are routed again. No cell
 removed, moved or resized, so the base layers of 1.5 are those of the base, fill included.
 
 * Nothing changes at the pins. The outline, the pins, their layers and their order are those of
-  1.0 (``make check_pins`` on the ECO's DEF and abstract), and the LEF of 1.5 equals the base's
-  apart from its header line.
+  1.0 (``make check_pins`` on the ECO's DEF and abstract). The LEF of 1.5 holds the same pins
+  and shapes as the base's, statement for statement, and lists the two supply pins first.
 * A word read of the table (0x0000 to 0x0FFC) or of counter words 56 to 63 (0x10E0 to 0x10FC)
   now ends at once with OKAY and ``ahb_hrdata`` 0, where 1.4 answered ERROR. A read sweep of the
   block's window, or a 64-word burst over the counter words, therefore raises no bus error. Such
