@@ -62,6 +62,7 @@ ci_command_early_eco = $(CI_SIGNOFF_RUN) signoff/msr_eco.toml --early $(PLACED_D
 ci_command_early_fast_eco = $(CI_SIGNOFF_RUN) signoff/msr_fast_eco.toml --early $(PLACED_DEF) --out $(CI_DIR)/early_fast_eco
 
 # Order within the chain
+# The steps of the patched copy run one after another, since each checks the copy's stamp.
 # The flow's steps stay in their old order: the SLVT share takes the newest placed DEF, the
 # equivalence check the newest placed netlist, and every flow target but the Vt classes and the
 # early checks touches the synthesis stamp.
@@ -79,7 +80,9 @@ ci_check_spares_negative: ci_detail_place
 ci_equivalence: ci_check_spares
 ci_early_msr ci_early_fast: ci_place
 ci_signoff_bench ci_signoff_fast: | ci_place
-ci_read_zero_lint ci_read_zero_bench ci_read_zero_synth: ci_read_zero_source
+ci_read_zero_lint: ci_read_zero_source
+ci_read_zero_bench: ci_read_zero_lint
+ci_read_zero_synth: ci_read_zero_bench
 ci_early_eco ci_early_fast_eco: ci_place ci_read_zero_source
 ci_signoff_eco ci_signoff_fast_eco: ci_read_zero_bench
 
