@@ -18,6 +18,25 @@ msr,setup_slack_ns,0.118386
 msr,synth_cells,50584
 msr,timed_endpoints,55980
 msr,wire_length_um,636314
+msr_eco,bench_child_events_per_cycle,1
+msr_eco,bench_child_to_child_cycles,5
+msr_eco,bench_child_to_parent_cycles,9
+msr_eco,bench_lookups_lost_per_write,4
+msr_eco,bench_lookups_per_cycle,4
+msr_eco,bench_parent_to_child_cycles,9
+msr_eco,cell_area_um2,10251.3
+msr_eco,core_area_um2,31969.3
+msr_eco,die_area_um2,33772.5
+msr_eco,excepted_endpoints,32767
+msr_eco,exceptions,19
+msr_eco,hold_slack_ns,0.008824
+msr_eco,max_delays_ns,16
+msr_eco,period_ns,1
+msr_eco,power_mw,87.6678
+msr_eco,setup_slack_ns,0.118395
+msr_eco,synth_cells,50596
+msr_eco,timed_endpoints,55980
+msr_eco,wire_length_um,636620
 msr_fast,bench_child_events_per_cycle,1
 msr_fast,bench_child_to_child_cycles,5
 msr_fast,bench_child_to_parent_cycles,9
@@ -37,6 +56,25 @@ msr_fast,setup_slack_ns,0.027386
 msr_fast,synth_cells,50584
 msr_fast,timed_endpoints,83972
 msr_fast,wire_length_um,636314
+msr_fast_eco,bench_child_events_per_cycle,1
+msr_fast_eco,bench_child_to_child_cycles,5
+msr_fast_eco,bench_child_to_parent_cycles,9
+msr_fast_eco,bench_lookups_lost_per_write,4
+msr_fast_eco,bench_lookups_per_cycle,4
+msr_fast_eco,bench_parent_to_child_cycles,9
+msr_fast_eco,cell_area_um2,10251.3
+msr_fast_eco,core_area_um2,31969.3
+msr_fast_eco,die_area_um2,33772.5
+msr_fast_eco,excepted_endpoints,46508
+msr_fast_eco,exceptions,19
+msr_fast_eco,hold_slack_ns,0.008824
+msr_fast_eco,max_delays_ns,17.727
+msr_fast_eco,period_ns,0.909
+msr_fast_eco,power_mw,96.145
+msr_fast_eco,setup_slack_ns,0.027395
+msr_fast_eco,synth_cells,50596
+msr_fast_eco,timed_endpoints,83972
+msr_fast_eco,wire_length_um,636620
 msr_parity,bench_child_events_per_cycle,1
 msr_parity,bench_child_to_child_cycles,5
 msr_parity,bench_child_to_parent_cycles,9
