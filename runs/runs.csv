@@ -83,3 +83,9 @@ release-1-4,2026-12-23,46a728c,sign-off release run,25.9,0.0,2.1,none,0,10258.1,
 eco-view,2026-12-23,46a728c,hold ECO and sign-off --only timing,27.4,0.0,8.8,none,,,,"working tree of 46a728c with the ECO change of the run record; 1.4 stages to the routed layout (eight threads), hold ECO at four threads with the wires read before the constraints and ports padded to 5 ps; sign-off timing PASS at both levels: setup +118.4 ps at 1.0 GHz, +27.4 at 1.1 GHz, hold +8.8 ps at FF; 4,811 hold buffers (1.4: 5,037); DRC, LVS, IR, power and own checks not run"
 record-eco-view,2026-12-23,a3175b0,sign-off record run,27.4,0.0,8.8,none,,10251.3,,"make signoff (record bars) on a clean clone of the hold ECO change (wires before the functional constraints, port margin 5 ps), empty HOME, eight threads: msr and msr_fast SIGNOFF PASS (28 passed each), power 87.67 and 96.15 mW, setup +118.4 ps at 1.0 GHz; every own check passed, 4,811 hold buffers; routed DEF MD5 63cb4d03; runs/signoff.csv written by this run; no release run"
 gate-enables-1-4,2026-12-23,fad937b,macro clock gate enable listing,,,,,,,,"make gate_enables and gate_enables_negative on the working tree of fad937b, four threads, on the layout of record-eco-view (routed DEF MD5 63cb4d03): 20 gates, worst enable setup at SS +77.4 ps at 909 ps and +168.4 ps at 1000 ps (u_lane[1].u_bank[0]), worst hold at FF +92.6 ps (u_lane[1].u_bank[2]); the layout of 1.4 (b7c7e6b4) within 0.3 ps; every negative case failed for its own reason"
+eco-read-zero-fit,2026-12-23,826a90a,fit of release 1.5 on the spares,185.7,,,,,,,"patched RTL synthesized (50,614 cells); fan-in cones of state, ready_q and response_q: 50 cells in the base synthesis, 56 patched, 73 routed with 23 buffers; patch of 8 spares of the AHB-Lite cluster (4 NOR2, 2 NAND2, AOI22, AO22) on the base's decode nets, 20 nets to reroute; worst path through the new gates +185.7 ps at SS with hclk 1.818 ns (workload mode), +367.7 ps at 2.0 ns"
+eco-read-zero-incremental,2026-12-23,826a90a,release 1.5 ECO (plain incremental route),,,,none,0,,,"first trial on a copy of the base build, eight threads: spares connected, 20 nets rerouted in the ECO session; router 0 violations; sign-off frozen 5 of 5 but nets_rerouted 66 (46 nets never touched); the same route with no edit rewired 40 nets; discarded"
+eco-read-zero-held,2026-12-23,826a90a,release 1.5 ECO (held wiring),,,,none,0,,,"second trial: every other net held as special wiring on a scratch copy, the 20 changed nets routed (388 um, 0 violations) and spliced back; sign-off frozen 5 of 5, nets_rerouted 20, cells added, removed, resized and moved 0; ECO netlist equivalent to the patched RTL, base netlist not; routed DEF MD5 525e6915, the same on a clean clone"
+record-eco-levels,2026-12-23,8b0b026,sign-off record of msr_eco and msr_fast_eco,27.4,0.0,8.8,none,,10251.3,,"signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions on the ECO layout 525e6915 (copy of the base build), three threads each: every check run passed at both levels; power 87.67 and 96.15 mW, setup +118.4 ps (1.0 GHz) and +27.4 ps (1.1 GHz), hold +8.8 ps; mutants of msr_eco passed (2 of 2) in a run of their own; rows of runs/signoff.csv"
+ci-7a667a6,2026-12-23,7a667a6,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME, beside two one-thread sign-off audits: 1,912 s; every step passed but read_zero_synth (a race on the patched copy's stamp, fixed in 8052615, whose four steps then passed in 26 s)"
+release-1-5,2026-12-23,8b0b026,sign-off release run,27.4,0.0,8.8,none,0,10251.3,63669,"make signoff SIGNOFF_BARS=--release THREADS=8 SIGNOFF_LEVEL_THREADS=4 on a clean clone, empty HOME: base 63cb4d03 and ECO 525e6915 rebuilt byte for byte; SIGNOFF PASS msr (29 passed), msr_fast (29), msr_eco (30), msr_fast_eco (30), record 21 of 21 at each, frozen 5 of 5 with 20 nets rerouted and no cell added, removed, resized or moved; power 87.67 and 96.14 mW at base and ECO; setup +118.4 and +27.4 ps, hold +8.8 ps; sign-off of the four levels 1 h 33 to 1 h 54 min side by side, up to 47.3 GB and 8.7 GB of swap"
