@@ -44,18 +44,18 @@ Eight gates make the term and gate the strobe. All come from the AHB-Lite slave'
 full clusters' worth, 22 gates and 4 flops), which lies about 20 um south of the slave's decode
 in the west column. The other west column clusters are farther away and are not needed.
 
-======== ======================== ==================================================
-Spare    Function                 Output
-======== ======================== ==================================================
-NOR2     haddr[14] nor haddr[15]  upper bits zero
-NOR2     hwrite nor haddr[12]     a read in the table region
+======== =============================================== ==============================================
+Spare    Function                                        Output
+======== =============================================== ==============================================
+NOR2     haddr[14] nor haddr[15]                         upper bits zero
+NOR2     hwrite nor haddr[12]                            a read in the table region
 NAND2    haddr[5] nand haddr[6]
-NOR2     ``_0306_`` nor that      counter read below word 64 with haddr[6:5] ones
-AOI22    (both of the first two) or (that and haddr[7])   outside both zero windows
-NOR2     ``_0303_`` nor that      zero read
-NAND2    zero read nand ``_0056_``                    keep the access
-AO22     strobe and keep, second pair on TIELO        new access strobe, takes both loads
-======== ======================== ==================================================
+NOR2     ``_0306_`` nor that                             counter read below word 64, haddr[6:5] ones
+AOI22    (both of the first two) or (that and haddr[7])  outside both zero windows
+NOR2     ``_0303_`` nor that                             zero read
+NAND2    zero read nand ``_0056_``                       keep the access
+AO22     strobe and keep, second pair on TIELO           new access strobe, takes both loads
+======== =============================================== ==============================================
 
 This takes all four NOR2, two of four NAND2, one of two AOI22 and one of two AO22. Left in the
 cluster: two NAND2, one AOI22, two OAI22, four inverters, two buffers, two XOR2, one AO22 and
