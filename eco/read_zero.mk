@@ -187,3 +187,15 @@ endif
 
 read_zero_views: $(ZERO_ROUTE)/msr_final.gds
 	$(MAKE) --no-print-directory views $(ZERO_VIEW_VARS)
+
+# Picture of the change
+# The rerouted nets over the cells around them, with the used spares in yellow and the cluster's
+# free spares in grey, from the base's and the ECO's routed DEF.
+.PHONY: read_zero_picture
+
+read_zero_picture: $(MSR_ROOT)/doc/eco.png
+
+$(MSR_ROOT)/doc/eco.png: $(ROUTE_DIR)/msr_final.def $(ZERO_ROUTE)/msr_final.def $(MSR_ROOT)/flow/spares_used.csv \
+  $(MSR_ROOT)/scripts/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(MSR_ROOT)/scripts/eco_picture.py $(ROUTE_DIR)/msr_final.def \
+	  $(ZERO_ROUTE)/msr_final.def $(MSR_ROOT)/flow/spares_used.csv $@ 900 $(PLACE_LEFS)
