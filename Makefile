@@ -19,6 +19,7 @@ include flow/stations.mk
 include flow/hold.mk
 include flow/spares.mk
 include flow/gate_enables.mk
+include flow/ndr_spacing.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 EGRESS_DEPTH ?= $(shell sed -n 's/^ *parameter int EGRESS_DEPTH *= *\([0-9]*\).*/\1/p' rtl/msr.sv)
