@@ -156,10 +156,13 @@ read_zero_equivalence_negative:
 
 # Own checks of release 1.5, beside those of the base in the Makefile's sign-off
 # The layout checks read the ECO's layout and write their results under the release's folder.
-# The spare check takes the spares that flow/spares_used.csv lists.
-ZERO_OWN_CHECKS := read_zero_bench read_zero_equivalence check_spares scan_sim check_clock_tree check_bus_layers check_views \
-  check_stations check_pins vt_classes slvt xcheck
+# The spare check takes the spares that flow/spares_used.csv lists, and the clock rule spacing
+# check the nets that differ from the base's routed DEF.
+ZERO_OWN_CHECKS := read_zero_bench read_zero_equivalence check_spares ndr_spacing scan_sim check_clock_tree check_bus_layers \
+  check_views check_stations check_pins vt_classes slvt xcheck
 ZERO_OWN_CHECK_VARS = $(ZERO_VIEW_VARS) \
+  NDR_SPACING_DEF=$(ZERO_ROUTE)/msr_final.def NDR_SPACING_BASE_DEF=$(MSR_ROOT)/build/route/msr_final.def \
+  NDR_SPACING_DIR=$(ZERO_DIR)/ndr_spacing \
   SPARES_DIR=$(ZERO_DIR)/spares SPARES_USED=$(MSR_ROOT)/flow/spares_used.csv \
   SCAN_NETLIST=$(ZERO_RESULTS)/6_final.v SCAN_DIR=$(ZERO_DIR)/scan BUS_LAYERS_DIR=$(ZERO_DIR)/bus_layers \
   STATIONS_DIR=$(ZERO_DIR)/stations VT_DIR=$(ZERO_DIR)/vt_classes \

@@ -38,6 +38,119 @@ def entries(lines, start, end):
     return order, result
 
 
+def routing_rules(lef_path):
+    """Default spacing of each routing layer, and the metal shapes of each via of the LEF"""
+    spacings = {}
+    vias = {}
+    layer = via = via_layer = None
+    routing = False
+    for line in read_lines(lef_path):
+        words = line.split("#")[0].replace(";", " ").split()
+        if len(words) >= 2 and words[0] == "VIA":
+            via, via_layer = words[1], None
+            vias[via] = []
+        elif via and words[:1] == ["LAYER"]:
+            via_layer = words[1]
+        elif via and words[:1] == ["RECT"] and via_layer:
+            vias[via].append((via_layer, *(float(value) for value in words[1:5])))
+        elif via and words == ["END", via]:
+            via = None
+        elif len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+            routing = False
+        elif words[:2] == ["TYPE", "ROUTING"]:
+            routing = True
+        elif len(words) == 2 and words[0] == "SPACING" and routing and layer not in spacings:
+            spacings[layer] = float(words[1])
+        elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+            layer = None
+    return spacings, {name: [shape for shape in shapes if shape[0] in spacings] for name, shapes in vias.items()}
+
+
+def nondefault_rules(lines, units):
+    """Width and spacing of each layer of each non-default rule of the DEF, in DEF units"""
+    rules = {}
+    start = next((i for i, line in enumerate(lines) if re.match(r"^NONDEFAULTRULES \d+ ;", line)), None)
+    if start is None:
+        return rules
+    rule = None
+    for line in lines[start + 1:]:
+        if line.startswith("END NONDEFAULTRULES"):
+            break
+        words = line.split()
+        if words[:1] == ["-"]:
+            rule = words[1]
+            rules[rule] = {}
+        match = re.search(r"\+ LAYER (\S+) WIDTH (\d+)(?: .*?SPACING (\d+))?", line)
+        if match and rule:
+            rules[rule][match.group(1)] = (int(match.group(2)), int(match.group(3) or 0))
+    return rules
+
+
+# Special wiring carries no rule, so the router would keep only the kit's spacing from a held
+# clock wire. Each shape of a net with a rule that the DEF does not mark TAPER gets a rectangle
+# around it on the same net, wider by the rule's extra spacing, which the router then keeps the
+# kit's spacing from.
+def keep_outs(net, body, rule, spacings, vias, units):
+    text = " ".join(line.strip() for line in body).rstrip(";").strip()
+    match = re.search(r"\+ (ROUTED|FIXED|COVER)\b", text)
+    if not match:
+        return []
+    rest = text[match.start():]
+    after = re.search(r"\s\+ (?!ROUTED|FIXED|COVER)\w+", rest)
+    if after:
+        rest = rest[:after.start()]
+    shapes = []
+    for statement in re.split(r"\s+NEW\s+|\+ (?:ROUTED|FIXED|COVER)\s+", rest):
+        words = statement.split()
+        if not words or "TAPER" in words[1:2] or "TAPERRULE" in words[1:2]:
+            continue
+        layer = words[0]
+        if layer not in rule or layer not in spacings:
+            raise SystemExit(f"{net}: no rule spacing for layer {layer}")
+        body_text = statement[len(layer):].strip()
+        patch = re.match(r"^\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)$", body_text)
+        if patch:
+            x, y, dx1, dy1, dx2, dy2 = (int(value) for value in patch.groups())
+            shapes.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+            continue
+        half = rule[layer][0] // 2
+        points = []
+        position = 0
+        for point in POINT.finditer(body_text):
+            x = points[-1][0] if point.group(1) == "*" else int(point.group(1))
+            y = points[-1][1] if point.group(2) == "*" else int(point.group(2))
+            extension = int(point.group(3)) if point.group(3) is not None else half
+            points.append((x, y, extension))
+            position = point.end()
+        if not points:
+            raise SystemExit(f"{net}: no point in '{statement}'")
+        for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
+            if x1 == x2:
+                low, high = sorted(((y1, e1), (y2, e2)))
+                shapes.append((layer, x1 - half, low[0] - low[1], x1 + half, high[0] + high[1]))
+            elif y1 == y2:
+                low, high = sorted(((x1, e1), (x2, e2)))
+                shapes.append((layer, low[0] - low[1], y1 - half, high[0] + high[1], y1 + half))
+            else:
+                raise SystemExit(f"{net}: diagonal segment in '{statement}'")
+        via = body_text[position:].split()
+        if via:
+            if via[0] not in vias:
+                raise SystemExit(f"{net}: via {via[0]} is not in the technology LEF")
+            x, y, _ = points[-1]
+            for via_layer, *box in vias[via[0]]:
+                shapes.append((via_layer, x + round(box[0] * units), y + round(box[1] * units),
+                               x + round(box[2] * units), y + round(box[3] * units)))
+    rectangles = []
+    for layer, x1, y1, x2, y2 in shapes:
+        if layer not in rule:
+            raise SystemExit(f"{net}: no rule spacing for layer {layer}")
+        extra = max(0, rule[layer][1] - round(spacings[layer] * units))
+        rectangles.append(f"+ RECT {layer} ( {x1 - extra} {y1 - extra} ) ( {x2 + extra} {y2 + extra} )")
+    return rectangles
+
+
 def routing_widths(lef_path):
     widths = {}
     layer = None
@@ -126,6 +239,8 @@ def hold(def_path, changed_path, lef_path, out_path):
     changed = set(read_lines(changed_path)) - {""}
     units = int(next(line for line in lines if line.startswith("UNITS DISTANCE MICRONS")).split()[3])
     widths = routing_widths(lef_path)
+    spacings, vias = routing_rules(lef_path)
+    rules = nondefault_rules(lines, units)
     net_start, net_end = section(lines, "NETS")
     special_start, special_end = section(lines, "SPECIALNETS")
     order, nets = entries(lines, net_start, net_end)
@@ -135,11 +250,20 @@ def hold(def_path, changed_path, lef_path, out_path):
 
     kept = []
     held = []
+    ruled = kept_out = 0
     for name in order:
         if name in changed:
             kept.extend(nets[name])
             continue
         head, paths, rectangles = special_wiring(name, nets[name], widths, units)
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", " ".join(nets[name]))
+        if rule:
+            if rule.group(1) not in rules:
+                raise SystemExit(f"{name}: rule {rule.group(1)} is not in the DEF")
+            margins = keep_outs(name, nets[name], rules[rule.group(1)], spacings, vias, units)
+            rectangles += margins
+            kept_out += len(margins)
+            ruled += 1
         statement = ["    " + head]
         statement += ["      " + rectangle for rectangle in rectangles]
         for index, path in enumerate(paths):
@@ -151,7 +275,8 @@ def hold(def_path, changed_path, lef_path, out_path):
               + held + lines[special_end:net_start] + [f"NETS {len(changed)} ;"] + kept + lines[net_end:])
     with open(out_path, "w") as stream:
         stream.write("\n".join(output))
-    print(f"hold: {len(order) - len(changed)} nets held as special wiring, {len(changed)} left to route")
+    print(f"hold: {len(order) - len(changed)} nets held as special wiring, {len(changed)} left to route, "
+          f"{kept_out} rule margins on {ruled} nets with a non-default rule")
 
 
 # The changed nets take their wiring from the routed scratch copy, and every other net stays as it was
