@@ -907,3 +907,10 @@ tried five RTL mutants of the new decode against it. Findings F1 to F9:
      - none
      - sign-off slack of both ECO levels (run record "Fit of the release 1.5 change on the
        spares of the base layout")
+
+The review did not look at the clock nets' routing rule. A check of the ECO layout written after
+it, ``make ndr_spacing``, found that the first ECO layout routed ``net206`` (``ahb_haddr[6]``
+after its input buffer) 24 nm from the M4 via stack of the AHB-Lite slave's held data clock,
+where the clock rule asks for 48 nm. The ECO stage now holds the rule's margin around every
+clock shape on its scratch copy, and the check passes on the layout of the release (run record
+"Clock rule spacing at the release 1.5 nets").

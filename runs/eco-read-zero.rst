@@ -47,9 +47,12 @@ frozen check                         5 of 5         5 of 5
 ==================================== ============== ==============
 
 The scratch route left two violations after its first pass and none after the second. The base's
-nets with a non-default rule (the clock nets, at twice the spacing) are held at their width, so
-the router keeps only the kit's spacing from them. Whether a changed net runs closer to a clock
-wire than that rule's spacing was not checked. Sign-off's DRC judges the kit's rules alone.
+nets with a non-default rule (the clock nets, at twice the spacing) were first held at their
+width, so the router kept only the kit's spacing from them, and one changed net (``net206`` on
+M4) passed a clock via stack at 24 nm, where the rule asks for 48 (run record "Clock rule spacing
+at the release 1.5 nets"). The stage now holds each untapered shape of those nets with a margin
+of the rule's extra spacing around it, the ECO's routed DEF became MD5 c4714223, and ``make
+ndr_spacing`` passes on it. Sign-off's DRC judges the kit's rules alone.
 
 Checks on the trial layout
 --------------------------

@@ -52,7 +52,7 @@ via inside its own pin 18 nm from a clock wire on M1, and exactly one violation 
 Figures
 -------
 
-Base routed DEF MD5 63cb4d03, ECO routed DEF MD5 525e6915.
+Base routed DEF MD5 63cb4d03, ECO routed DEF MD5 525e6915 (before the fix below).
 
 ============================================== ============ ============ ==================
 Nets checked                                   Layout       Violations   With ``--tapered``
@@ -81,9 +81,29 @@ y = 93.276 um, from x = 14.124 to 22.908 um. One track below, at x = 17.004 um, 
 ``u_ahb_slave._0064_`` (from the clock gate ``u_ahb_slave.u_held_gate`` to the root buffer of its
 tree) climbs from M3 to M5 through a via stack whose M4 part is 46 nm long. The gap is 24 nm,
 the kit's spacing and half the rule's. The facing length is that of the via stack only, so the
-added coupling is small, but the layout does not meet the rule there. Nothing was changed. A
-fix would have to make the scratch route see the rule, for example by holding each clock shape
-grown by the rule's extra spacing as an obstruction.
+added coupling is small, but the layout does not meet the rule there.
+
+Fix
+---
+
+The ECO stage now gives the router the rule on its scratch copy. ``flow/eco_wires.py hold``
+adds to each held net with a non-default rule one rectangle on the same net around each of its
+untapered segments, vias and patches, wider on every side by the rule's spacing less the kit's
+(18 nm on M1 to M3, 24 on M4 and M5, 15 on M6, 32 on M7). The router keeps the kit's spacing from
+those rectangles, which is the rule's from the clock wire. Only the 20 nets' wiring is spliced
+back, so the rectangles never reach the layout. The routed DEF of the ECO is now MD5 c4714223,
+from a clean clone of commit 56ffe72 (the release run of 1.5)::
+
+    hold: 64521 nets held as special wiring, 20 left to route, 2985 rule margins on 28 nets with a non-default rule
+    20 nets checked: 935 shapes, 98 more inside their own pins
+    PASS ndr_spacing: no checked shape lies within the spacing of rule CTS_NDR_0
+
+``net206`` now runs one track further from the via stack, and the 20 nets have 388 um of wire as
+before. The router's last check of the scratch copy counts 3,004 violations, all between held
+shapes: the margins against their neighbours (wide-metal spacing tables, corner spacing, the
+supply straps that the clock wires pass at the kit's spacing). None names one of the 20 nets,
+and sign-off's DRC judges the spliced layout. ``make ndr_spacing`` is now one of the own checks
+of release 1.5.
 
 Commands and run time
 ---------------------
@@ -110,5 +130,4 @@ Not checked
   measures the rule's plain spacing between metal rectangles.
 * Pins described by polygons (the kit's LEFs have none) and cell obstructions.
 * Only the DEF was read. The GDS was not compared with it.
-* The check is not among the project's own checks of release 1.5 or of sign-off, where it would
-  fail on the violation above.
+* The base layout's own checks do not include it, since it measures nets that a change rerouted.
