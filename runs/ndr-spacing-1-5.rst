@@ -92,7 +92,7 @@ untapered segments, vias and patches, wider on every side by the rule's spacing 
 (18 nm on M1 to M3, 24 on M4 and M5, 15 on M6, 32 on M7). The router keeps the kit's spacing from
 those rectangles, which is the rule's from the clock wire. Only the 20 nets' wiring is spliced
 back, so the rectangles never reach the layout. The routed DEF of the ECO is now MD5 c4714223,
-from a clean clone of commit 56ffe72 (the release run of 1.5)::
+from a clean clone of commit 56ffe72 and again from one of bc05655 (the release run of 1.5)::
 
     hold: 64521 nets held as special wiring, 20 left to route, 2985 rule margins on 28 nets with a non-default rule
     20 nets checked: 935 shapes, 98 more inside their own pins
