@@ -93,3 +93,4 @@ ci-72b255d,2026-12-23,72b255d,continuous integration,,,,,,,,".ci/run on a clean 
 ndr-spacing-1-5,2026-12-23,72b255d,clock rule spacing of the release 1.5 nets,,,,,,,,"make ndr_spacing on the ECO layout 525e6915: 1 violation of CTS_NDR_0 on the 20 rerouted nets (net206 on M4 24 nm from the clock net u_ahb_slave._0064_, rule 48 nm); none on the 12 of them that the base 63cb4d03 has, and none over its 63,081 signal nets; 17 s and 40 s on one thread"
 ci-threads-trial,2026-12-23,d8f1f7a,continuous integration (trial),,,,,,,,".ci/run on a clean clone with coverage and mutants at three sign-off threads and the early checks at three, against two each: 1,525 s, every step passed, against 1,310 s at two threads; the trial was dropped"
 release-1-5-b,2026-12-23,bc05655,sign-off release run,27.4,0.0,8.8,none,0,10251.3,63669,"make signoff SIGNOFF_BARS=--release THREADS=8 SIGNOFF_LEVEL_THREADS=4 on a clean clone, empty HOME, new machine with a 24 GB swap file: base 63cb4d03 and ECO c4714223 (clock rule margins held) rebuilt byte for byte; SIGNOFF PASS msr (29 passed), msr_fast (29), msr_eco (30), msr_fast_eco (30), record 21 of 21 at each, frozen 5 of 5 with 20 nets rerouted and no cell added, removed, resized or moved; every own check passed, ndr_spacing among them; power 87.67 and 96.14 mW, setup +118.4 and +27.4 ps, hold +8.8 ps; 6,513 s in all, sign-off of the four levels 1 h 05 to 1 h 29 min side by side; supersedes release-1-5"
+ci-29dbff9,2026-12-23,29dbff9,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME and nothing else running, on the machine of release run release-1-5-b: 977 s, every step passed; placement 99 s, detailed placement 137 s, early checks of msr_fast and msr_fast_eco 843 s each, coverage 975 s, mutants 922 s"
