@@ -4,8 +4,10 @@ Cormorant-MSR integration
 Cormorant-MSR is delivered as one flat hard block, ``msr``, for placement between the two core
 rows of a cluster. Its ports and their behaviour are specified in the interface document
 (Cormorant-MSR interface), its design in the specification, and its long buses in the bus plan.
-The README gives the sign-off state and the open items. Figures below come from the routed layout
-route-tree and the views that ``make views`` writes from it, unless another run is named.
+The README gives the sign-off state and the open items. Figures below come from the release run
+of 1.5, on the base layout of that release (routed DEF MD5 63cb4d03), unless another run is named.
+The layout handed over is the metal-only ECO of that base, which keeps its clock tree, cells, power
+grid and scan chains, and the views are written from it.
 
 
 Outline and pins
@@ -50,23 +52,20 @@ Clocks
 ``clk`` (1.0 GHz, or 1.1 GHz in the speed grade) enters at the southwest corner and ``hclk`` (500 MHz, asynchronous to ``clk``)
 on the west edge. The block's own trees bring both to their registers. ``hclk`` is delayed at
 its port to about the insertion of ``clk``, so that scan shift, which times both clocks together,
-needs no hold delay between them. Insertion from the clock pin to the registers and SRAMs, from
-the clock tree paths that the model writer gives at zero input slew, before the derates:
+needs no hold delay between them. ``make check_clock_tree`` measures the insertion of ``clk`` from
+its pin to the registers and SRAM clock pins on the extracted layout, against the specification's
+limits of 350 ps of insertion and 80 ps of skew:
 
-========== =================== ===================
-Corner     ``clk``             ``hclk``
-========== =================== ===================
-SS         228 to 305 ps       305 to 323 ps
-TT         178 to 238 ps       228 to 239 ps
-FF         153 to 206 ps       184 to 192 ps
-========== =================== ===================
+========== =================== ==========
+Corner     Insertion           Skew
+========== =================== ==========
+SS         263.4 to 324.5 ps   61.2 ps
+TT         up to 247.8 ps      46.2 ps
+FF         up to 211.8 ps      44.9 ps
+========== =================== ==========
 
-``make check_clock_tree`` measures ``clk`` on the extracted layout at 307 ps of insertion and 64 ps
-of skew at SS, against the specification's 350 ps and 80 ps; the SRAM clock pins are the earliest
-sinks (243 to 277 ps at SS). On the layout of release 1.3 it measures 305.2 ps and 71.9 ps at SS
-(SRAM clock pins 233 to 259 ps), 232.7 and 52.4 ps at TT, and 196.2 and 43.0 ps at FF; the table
-above is that of the layout route-tree. The Liberty views carry the 5% derates in these paths too, so they
-give ``clk`` 216 to 321 ps at SS (see Limits of the views).
+The SRAM clock pins, behind their clock gates, are the latest sinks, from 289.6 ps at SS. The
+Liberty views carry the 5% derates in the clock paths too (see Limits of the views).
 
 
 Port budgets
@@ -120,10 +119,9 @@ x = 2.76 um (96 straps). The block has no M8 straps. The chip's grid should cros
 with its own M8 or pad-layer straps, or drop vias onto each, along the whole height.
 
 Sign-off's static analysis feeds each rail over all its straps, so its figure is the block's own
-drop: 1.63% on VDD and 1.06% on VSS (sign-off run of route-tree), at the parent buffers, and
-under 1.2% elsewhere.
-The chip's drop down to the straps adds to it, within the 2% that the specification allows for
-the two levels together.
+drop: 1.27% on VDD and 0.83% on VSS at 1.0 GHz, and 1.40% and 0.91% at 1.1 GHz (release run of
+1.5). The chip's drop down to the straps adds to it, within the 2% that the specification allows
+for the two levels together.
 
 
 Scan
@@ -131,11 +129,11 @@ Scan
 
 ``scan_en`` is low in functional operation. In scan shift it is high, both resets are held
 inactive, and ``clk`` and ``hclk`` both come from the tester at 10 ns. The block has 16 chains,
-from ``scan_in[k]`` to ``scan_out[k]``, of 815 or 816 flops. Chain 15 passes from ``clk`` flops to
-``hclk`` flops through one lockup latch. The scan flops have only an inverted output, so a chain
-inverts the data when its length is odd. The chains are ordered along the clock tree after it is
-built; the chain file beside the netlist gives each chain's flops in order. ``make scan_sim``
-shifts a pattern through every chain of the routed netlist.
+from ``scan_in[k]`` to ``scan_out[k]``, of 817 flops each (13,072 in all). Chain 15 passes from
+``clk`` flops to ``hclk`` flops through one lockup latch. The scan flops have only an inverted
+output, so with an odd length every chain inverts the data. The chains are ordered along the clock
+tree after it is built; the chain file beside the netlist gives each chain's flops in order.
+``make scan_sim`` shifts a pattern through every chain of the routed netlist.
 
 
 Views
@@ -181,10 +179,9 @@ Limits of the views and estimates
 * The model writer leaves out path exceptions with ``-through``, so the Liberty holds each reset
   path to the ports as a combinational arc without its bound. The bounds stand in
   ``msr_reset_bounds.sdc``, written from the functional constraints on the block's pins: from
-  ``rst_n`` to the link ready and valid outputs within one ``clk`` period (909 ps in the views of
-  1.3), and from ``hresetn`` to the AHB-Lite outputs within 3,000 ps, both without clock latency.
-  A top reads it with
-  ``msr_instance`` set to the block's instance name.
+  ``rst_n`` to the link ready and valid outputs within one ``clk`` period (909 ps in the views),
+  and from ``hresetn`` to the AHB-Lite outputs within 3,000 ps, both without clock latency. A top
+  reads it with ``msr_instance`` set to the block's instance name.
 * ``make check_views`` compares 13 ports (setup and hold at inputs, latest and earliest clock to
   output at outputs) and 5 reset paths with the layout at SS, TT and FF, within 2 ps. The layout
   is timed with the functional constraints and their derates, the view with no derate and with
@@ -283,11 +280,11 @@ Release 1.3 is the speed grade: one new layout from RTL, closed with the main cl
   SS, TT and FF with the sign-off derates, and the reset bounds of one 909 ps period from ``rst_n``
   to the link outputs. A chip at 1.0 GHz reads the same Liberty with its own clock; the block's
   paths then have the slack that the ``msr`` level reports.
-* Power and static drop, the block's own share, are 87.6 mW, 1.27% on VDD and 0.83% on VSS at
-  1.0 GHz, and 96.1 mW, 1.40% and 0.91% at 1.1 GHz, from the release run of 1.4 (1.3: 128.5 and
-  141.0 mW). The 1.1 GHz figures come from the workload with ``hclk`` at 1.824 ns, as the
-  testbench runs it, and are a little above those at 500 MHz. Both rest on the estimated macro
-  power, and the macro clocks are gated, so a macro that is not enabled takes no clock energy.
+* Power, the block's own share, is 87.67 mW at 1.0 GHz and 96.14 mW at 1.1 GHz in the release run
+  of 1.5 (1.3: 128.5 and 141.0 mW). The static drop is given under Power. The 1.1 GHz figures of
+  power and drop come from the workload with ``hclk`` at 1.824 ns, as the testbench runs it, and
+  are a little above those at 500 MHz. Both rest on the estimated macro power, and the macro clocks
+  are gated, so a macro that is not enabled takes no clock energy.
 * Release 1.4 adds 607 spare cells and 96 tie cells (specification, Spare cells). Their outputs
   are open and their inputs tied, so the views show no pin or arc of theirs.
 * The placement, the clock tree, the scan chains and the hold repair are new, so the chain file,

@@ -9,10 +9,10 @@ it is the reference for the testbench. How the block works inside is described i
 specification. The event and entry formats and the routing rules are in the specification,
 section Events and table entries.
 
-There are two clocks. The main clock ``clk`` runs at 1.0 GHz, or at 1.1 GHz in the speed grade
-of release 1.3, and clocks all links. The fabric
-clock ``hclk`` runs at 500 MHz, is asynchronous to ``clk`` and clocks the AHB-Lite slave. Each
-clock has its own active-low reset.
+There are two clocks. The main clock ``clk`` runs at 1.0 GHz, or at 1.1 GHz in the speed grade of
+release 1.3, and clocks all links. The fabric clock ``hclk`` runs at 500 MHz, is asynchronous to
+``clk`` and clocks the AHB-Lite slave. ``clk`` runs without stopping, and ``hclk`` may stop between
+accesses. Each clock has its own active-low reset.
 
 The one parameter is ``EGRESS_DEPTH``, the number of entries of each egress queue, not counting
 the queue's output register. It is 11, chosen at the first synthesis, and may be set from 4 to 12.
@@ -570,8 +570,9 @@ up bit set is not looked up (no bank is read and no check is made), so it is not
 events dispatched to it. Which lane a parent event uses is not visible at the ports, so for parent
 traffic only the sum of the four ``CHECK_FAIL`` counters can be predicted.
 
-Each count reaches its counter a few cycles after the transfer, lookup or drop that causes it.
-Once no port has made a transfer for 32 ``clk`` cycles, the counters hold their exact counts.
+Each count reaches its counter at most two ``clk`` edges after the edge of the transfer, entry
+check or drop that causes it. Once no port has made a transfer for 32 ``clk`` cycles, the counters
+hold their exact counts.
 
 Nothing in the table is reset. An entry that software has never written gives unspecified
 routing, so software writes every entry that traffic will use before the traffic starts.
@@ -596,12 +597,13 @@ use the lane of that child in order, and the events of a parent word and of succ
 reach the lanes oldest first. The order between events of different sources at one destination
 is free, except that copies written at the same edge leave in lane order.
 
-**Children of one lane.** The four children of a lane are granted round robin, and the child after
-the last granted one goes first. A child with an event waiting is therefore granted within four
-child grants of its lane. A grant cycle goes first to a table write, then to a parent event that
-has been dispatched to the lane, and only then to a child. A lane takes a parent event at most
-every other cycle (lanes 0 and 2 in one phase, lanes 1 and 3 in the other), so the children of a
-lane keep at least half of its grant cycles while no table write is made.
+**Children of one lane.** The four children of lane ``L`` are granted round robin in the order 2L,
+2L+1, 8+2L and 9+2L, and the child after the last granted one goes first. After a main reset, child
+2L goes first. A child with an event waiting is therefore granted within four child grants of its
+lane. A grant cycle goes first to a table write, then to a parent event that has been dispatched to
+the lane, and only then to a child. A lane takes a parent event at most every other cycle (lanes 0
+and 2 in one phase, lanes 1 and 3 in the other), so the children of a lane keep at least half of
+its grant cycles while no table write is made.
 
 **Table write and lookup of the same entry.** A table write takes one grant cycle in all four
 lanes, so no lookup is granted in that cycle. A lookup granted before it reads the old entry and a
@@ -619,8 +621,11 @@ at one edge, in lane order 0 to 3. When fewer places are free than copies arrive
 lower lanes are kept and the rest are dropped and counted in ``UP_DROP``. A place freed by the word
 written to the transmit buffer at the same edge counts as free. Up copies are dropped only when
 the merge queue is full, which happens only while the transmit buffer is full or more than two up
-copies a cycle arrive for some time. For example, four up copies arriving at one edge with an
-idle parent link are all sent, as two words in the next two cycles, in lane order.
+copies a cycle arrive for some time. Behind the merge queue the transmit path holds 66 words (the
+64-word buffer, the output register and a skid register). When it is full, a word taken by the
+parent at edge ``k`` frees a place that the merge queue writes from edge ``k + 2``. For example,
+four up copies arriving at one edge with an idle parent link are all sent, as two words in the
+next two cycles, in lane order.
 
 **Counter read while the counter changes.** The read returns the value at some ``clk`` edge
 between the end of the address phase and the OKAY cycle. Which edge is free.
@@ -657,7 +662,7 @@ events are dropped and counted as usual.
      - 0 from the moment ``rst_n`` falls
      - unchanged, routing goes on
    * - ``ahb_hreadyout``, ``ahb_hresp``
-     - every access ends with ERROR
+     - every access ends with ERROR, except as under Fabric reset
      - 1 and 0 (OKAY) from the moment ``hresetn`` falls
    * - ``ahb_hrdata``
      - 0
@@ -676,16 +681,16 @@ behind each port is out of reset. The first transfer can therefore come at edge 
 The slave learns of the main reset through synchronizers, so its view lags ``rst_n`` by a few
 cycles. An access whose data phase ends within 8 ``hclk`` cycles after ``rst_n`` falls may still
 end with OKAY, and then it was performed (a counter read then returns a value from before the
-reset). Any other access in progress when ``rst_n`` falls, and any access while it is low,
-ends with ERROR. A table write that ends with ERROR in this way was performed in all four copies or
-in none. A zero read sampled before the slave sees the reset, which is at most three ``hclk``
-cycles after ``rst_n`` falls, still ends at once with OKAY and 0. That is harmless, since a zero
-read performs nothing. After ``rst_n`` rises, an access whose address phase is sampled at or
-before the second ``hclk`` edge after ``clk`` edge 4 (counted as above) still gets the two ERROR
-cycles at once, and accesses sampled from the third such edge on are served. Zero reads follow the
-same boundary, so one sampled at the second edge gets ERROR and one sampled at the third ends at
-once with OKAY. The two-flop synchronizers make this boundary exact in simulation. In silicon it
-can move by one ``hclk`` edge.
+reset). Any other access in progress when ``rst_n`` falls, and any access while it is low, ends
+with ERROR, except as under Fabric reset. A table write that ends with ERROR in this way was
+performed in all four copies or in none. A zero read sampled before the slave sees the reset, which
+is at most three ``hclk`` cycles after ``rst_n`` falls, still ends at once with OKAY and 0. That is
+harmless, since a zero read performs nothing. After ``rst_n`` rises, and except as under Fabric
+reset, an access whose address phase is sampled at or before the second ``hclk`` edge after ``clk``
+edge 4 (counted as above) still gets the two ERROR cycles at once, and accesses sampled from the
+third such edge on are served. Zero reads follow the same boundary, so one sampled at the second
+edge gets ERROR and one sampled at the third ends at once with OKAY. The two-flop synchronizers
+make this boundary exact in simulation. In silicon it can move by one ``hclk`` edge.
 
 **Fabric reset.** While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, as
 AHB-Lite requires, and the master issues only IDLE transfers. An access in progress when
@@ -694,10 +699,14 @@ none. The main domain goes on routing and counting.
 
 After ``hresetn`` rises, the slave serves all accesses, including one whose address phase ends at
 the first ``hclk`` edge after the rise. Until its own logic is out of reset and the crossings to
-the main domain are idle, it holds such an access with wait states, and then it performs it. No
-access is lost and none is answered OKAY without its effect. A zero read needs neither, so one
-sampled at the first edge after the rise ends at once with OKAY and 0. Only while the slave also
-sees the main domain in reset does it get wait states and then ERROR, like an illegal access.
+the main domain are idle, it holds such an access with wait states. No access is lost and none is
+answered OKAY without its effect. A table write or counter read sampled at one of the first four
+``hclk`` edges after the rise is decided at the fifth such edge, as one sampled at that edge would
+be. It gets ERROR when that edge lies at or before the boundary given under Main reset, and it is
+performed when the edge lies past it, even if ``rst_n`` was still low when the access was sampled.
+A zero read needs no wait state, so one sampled at the first edge after the rise ends at once with
+OKAY and 0. It is decided at its own edge, and one sampled at or before the boundary is answered as
+an illegal access.
 
 
 Scan
