@@ -108,12 +108,13 @@ set_input_delay {*}$fabric_arrival -min 0 [get_ports hresetn]
 # AHB outputs by early_port_enable of the fabric one. Both flops clear as soon as their reset
 # falls, so these outputs change without a clock edge. The main path is bounded by one period,
 # in which the output delay counts, so it gets what a clocked output of the same port gets.
-# The hresetn path also counts its input delay, so its bound is one period plus that delay.
+# The hresetn path also counts its input delay, so its bound is one period of hclk plus that
+# delay.
 set main_enable_pins [get_pins -of_objects [get_cells u_main_reset.port_enable*] -filter "direction == output"]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -through $main_enable_pins \
     -to [get_ports {child_in_ready* child_out_valid* parent_in_ready parent_out_valid*}]
 set fabric_enable_pins [get_pins -of_objects [get_cells u_fabric_reset.early_port_enable*] -filter "direction == output"]
-set_max_delay 3000 -ignore_clock_latency -from [get_ports hresetn] -through $fabric_enable_pins \
+set_max_delay [expr {$hclk_period + 1000}] -ignore_clock_latency -from [get_ports hresetn] -through $fabric_enable_pins \
     -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # Scan ports

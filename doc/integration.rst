@@ -180,8 +180,10 @@ Limits of the views and estimates
   path to the ports as a combinational arc without its bound. The bounds stand in
   ``msr_reset_bounds.sdc``, written from the functional constraints on the block's pins: from
   ``rst_n`` to the link ready and valid outputs within one ``clk`` period (909 ps in the views),
-  and from ``hresetn`` to the AHB-Lite outputs within 3,000 ps, both without clock latency. A top
-  reads it with ``msr_instance`` set to the block's instance name.
+  and from ``hresetn`` to the AHB-Lite outputs within one ``hclk`` period plus the AHB-Lite input
+  delay of 1,000 ps (3,000 ps at the 500 MHz of the views), both without clock latency. The
+  generator takes another ``hclk`` period from ``MSR_HCLK_PERIOD`` (ps), as the constraints do. A
+  top reads the bounds with ``msr_instance`` set to the block's instance name.
 * ``make check_views`` compares 13 ports (setup and hold at inputs, latest and earliest clock to
   output at outputs) and 5 reset paths with the layout at SS, TT and FF, within 2 ps. The layout
   is timed with the functional constraints and their derates, the view with no derate and with

@@ -14,18 +14,28 @@ if {[info exists ::env(MSR_CLK_PERIOD)]} {
   error "default clk_period not read from $::env(MSR_MODE_SDC)"
 }
 
+# A bound of one hclk period plus the AHB input delay is written as
+# [expr {$hclk_period + DELAY}], with the period taken the same way from MSR_HCLK_PERIOD
+if {[info exists ::env(MSR_HCLK_PERIOD)]} {
+  set hclk_period $::env(MSR_HCLK_PERIOD)
+} elseif {![regexp {\}\s*else\s*\{\s*set\s+hclk_period\s+([0-9.]+)\s*\}} $text -> hclk_period]} {
+  error "default hclk_period not read from $::env(MSR_MODE_SDC)"
+}
+
 set bounds {}
 foreach line [split $text \n] {
   if {![regexp {^\s*set_max_delay\s} $line] || ![regexp {\s-through\s} $line]} {
     continue
   }
-  if {![regexp {^\s*set_max_delay\s+(\$clk_period|[0-9.]+)\s} $line -> delay]
+  if {![regexp {^\s*set_max_delay\s+(\$clk_period|\[expr\s+\{\$hclk_period\s*\+\s*[0-9.]+\}\]|[0-9.]+)\s} $line -> delay]
       || ![regexp {\s-from\s+\[get_ports\s+([^\]]+)\]} $line -> from]
       || ![regexp {\s-to\s+\[get_ports\s+([^\]]+)\]} $line -> to]} {
     error "bound not read: $line"
   }
   if {$delay eq {$clk_period}} {
     set delay $clk_period
+  } elseif {[regexp {^\[expr\s+\{\$hclk_period\s*\+\s*([0-9.]+)\}\]$} $delay -> input_delay]} {
+    set delay [expr {$hclk_period + $input_delay}]
   }
   set options [expr {[regexp {\s-ignore_clock_latency\s} $line] ? "-ignore_clock_latency " : ""}]
   set from [string trim $from "{} "]
