@@ -215,7 +215,7 @@ parity_drop: $(PARITY_DROP_DESIGN)
 # Clock gating of the counters, on the RTL and the netlists
 include tests/clock_gates.mk
 
-# Release 1.5, the read-as-zero change on the routed layout of the base
+# Releases 1.5 and 1.6, the metal-only ECO on the routed layout of the base
 include eco/read_zero.mk
 
 # Assertions on the parent buffers, bound into the RTL
@@ -238,14 +238,14 @@ own_checks:
 	@rm -f $(BUILD)/own_checks.failed
 	@for check in $(OWN_CHECKS); do echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo $$check >> $(BUILD)/own_checks.failed; done
-	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.5"; \
-	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo "$$check of release 1.5" >> $(BUILD)/own_checks.failed; done
+	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.6"; \
+	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo "$$check of release 1.6" >> $(BUILD)/own_checks.failed; done
 	@test ! -s $(BUILD)/own_checks.failed || { echo "failed: $$(cat $(BUILD)/own_checks.failed)"; exit 1; }
 
 # Two layouts, each signed off at two levels, all four side by side on a quarter of the threads
 # each: the base at msr (the specification's 1.0 GHz) and msr_fast (the speed grade's 1.1 GHz),
-# and release 1.5, the read-as-zero ECO on the base's routed database, at msr_eco and
-# msr_fast_eco with the same limits. Much of each run is on one thread, so the four together take
+# and release 1.6, the metal-only ECO of the changes of 1.5 and 1.6 on the base's routed
+# database, at msr_eco and msr_fast_eco with the same limits. Much of each run is on one thread, so the four together take
 # little longer than one. SIGNOFF_BARS is --record while working, and --release for a release,
 # whose figures must then lie within the record. A level named in SIGNOFF_OPEN_LEVELS has items
 # open in tb/pending: the release bars fail any open item, so it runs with --record, and its
@@ -272,8 +272,8 @@ signoff: gds read_zero_gds read_zero_synth
 	done
 	@for check in $(OWN_CHECKS); do echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || echo "$$check" >> $(SIGNOFF_DIR).failed; done
-	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.5"; \
-	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo "$$check of release 1.5" >> $(SIGNOFF_DIR).failed; done
+	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.6"; \
+	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo "$$check of release 1.6" >> $(SIGNOFF_DIR).failed; done
 	@cat $(SIGNOFF_DIR).verdicts
 	@test ! -s $(SIGNOFF_DIR).failed || { echo "failed:"; cat $(SIGNOFF_DIR).failed; exit 1; }
 	@echo "every own check passed"

@@ -631,8 +631,9 @@ next two cycles, in lane order.
 between the end of the address phase and the OKAY cycle. Which edge is free.
 
 **Table write caught by a reset.** A table write that is in progress when ``rst_n`` or
-``hresetn`` is asserted is performed in all four table copies or in none. A write that ended with
-OKAY has been performed.
+``hresetn`` is asserted is performed in all four table copies or in none, so the entry holds its
+old value or the one that the write carried in its data phase, never the value that the bus
+drives during reset. A write that ended with OKAY has been performed.
 
 
 Reset at the ports
@@ -695,7 +696,8 @@ make this boundary exact in simulation. In silicon it can move by one ``hclk`` e
 **Fabric reset.** While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, as
 AHB-Lite requires, and the master issues only IDLE transfers. An access in progress when
 ``hresetn`` falls is abandoned. If it was a table write, it is performed in all four copies or in
-none. The main domain goes on routing and counting.
+none, with the data of its data phase from before the fall. A counter read changes nothing, so one
+that is abandoned has no effect. The main domain goes on routing and counting.
 
 After ``hresetn`` rises, the slave serves all accesses, including one whose address phase ends at
 the first ``hclk`` edge after the rise. Until its own logic is out of reset and the crossings to

@@ -374,7 +374,12 @@ every access.
 
 Table writes and counter reads cross between ``hclk`` and ``clk`` by a request and acknowledge
 handshake. The held tag, entry, index and counter value stay stable while the request is up and
-have no reset, so a reset of either domain cannot turn a write into an all-zero entry. Both ends
+have no reset, so a reset of either domain cannot turn a write into an all-zero entry. The held
+data are loaded at the start edge, and the request rises two ``hclk`` edges later, from the two
+otherwise unused state codes 6 and 7. An ``hresetn`` fall before the start edge has by then
+reached the slave's synchronous reset, which clears the request, so a request never carries data
+that the master drove while in reset, whatever the phase of the fall. The same holds for a counter
+read. This costs two wait states. Releases up to 1.5 raise the request at the start edge itself. Both ends
 of each handshake are reset when either domain is in reset. After a reset the slave holds each
 access with wait states until its synchronized acknowledges read idle. The address-phase registers
 load whenever ``ahb_hready`` is high and are not cleared by the slave's delayed internal reset, so
@@ -513,7 +518,8 @@ after ``rst_n`` rises.
 ``ahb_hresp`` at OKAY, as AHB-Lite requires, and the master issues only IDLE. The main domain goes
 on routing and counting, bad events included, and the tables keep their contents. A table write
 caught by ``hresetn`` is performed in all four copies or in none, because it is issued by a single
-register load in the west column. After ``hresetn`` rises, the slave holds the first access with
+register load in the west column, and when it is performed it writes the data of its own data
+phase, because its request rises only after the reset would have been seen. After ``hresetn`` rises, the slave holds the first access with
 wait states until its own state is out of reset and the acknowledges read idle, and then performs
 it. A zero read at that edge is answered at once, since it does not use the crossings.
 

@@ -1,10 +1,12 @@
-# Release 1.5: word reads of the table and of counter words 56 to 63 end with OKAY and zero
-# The patched copy of the design, its checks, and the metal-only ECO on the routed layout of the
-# base. Include from the top Makefile after tools/tools.mk and flow/flow.mk.
+# Releases 1.5 and 1.6 as one metal-only ECO on the routed layout of the base
+# In 1.5 word reads of the table and of counter words 56 to 63 end with OKAY and zero, and in 1.6
+# the request of a table write or counter read rises two hclk edges after its data are held. The
+# patched copy of the design, its checks, and the ECO. Include from the top Makefile after
+# tools/tools.mk and flow/flow.mk.
 
 ZERO_DIR := $(BUILD)/read_zero
 ZERO_SOURCE := $(ZERO_DIR)/source
-ZERO_PATCHES := eco/rtl.patch eco/bench.patch
+ZERO_PATCHES := eco/rtl.patch eco/bench.patch eco/launch_rtl.patch eco/launch_bench.patch
 ZERO_DESIGN := $(ZERO_SOURCE)/design.json
 ZERO_RTL = $(addprefix $(ZERO_SOURCE)/,$(RTL))
 
@@ -40,7 +42,8 @@ read_zero_bench: $(ZERO_DESIGN)
 	$(BENCH) --design $(ZERO_SOURCE)/parity_drop.json $(ZERO_DIR)/bench_drop
 
 # The patched testbench must fail on the base RTL, in the runs that hold the new reads, and on
-# the base netlist in its run of the illegal accesses
+# the base netlist in its run of the illegal accesses. Its run of a table write caught by hresetn
+# must fail on the RTL of 1.5.
 ZERO_NEGATIVE_DIR := $(ZERO_DIR)/bench_negative
 ZERO_NEGATIVE_RUNS := errors counters
 
@@ -59,11 +62,23 @@ read_zero_bench_negative: $(ZERO_DESIGN) $(CELL_MODELS)
 	  > $(ZERO_NEGATIVE_DIR)/netlist_errors.log 2>&1 || { echo "the patched bench passed run errors on the base netlist"; exit 1; }
 	grep -h -m 3 'read as zero\|zero read' $(ZERO_NEGATIVE_DIR)/netlist_errors/*.log \
 	  || { echo "run errors failed on the base netlist, but not on a zero read"; exit 1; }
-	@echo "the patched testbench failed on the base RTL and on the base netlist, as it must"
+	rm -rf $(ZERO_NEGATIVE_DIR)/release_1_5
+	mkdir -p $(ZERO_NEGATIVE_DIR)/release_1_5
+	cp -r rtl $(ZERO_NEGATIVE_DIR)/release_1_5/
+	patch -p1 -s -d $(ZERO_NEGATIVE_DIR)/release_1_5 < eco/rtl.patch
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); \
+	  d["files"]=[f.replace("build/read_zero/source/",sys.argv[3]+"/") for f in d["files"]]; \
+	  json.dump(d,open(sys.argv[2],"w"),indent=2)' $(ZERO_DESIGN) $(ZERO_NEGATIVE_DIR)/release_1_5.json \
+	  $(ZERO_NEGATIVE_DIR)/release_1_5
+	! $(BENCH) --design $(ZERO_NEGATIVE_DIR)/release_1_5.json --only "+test=reset_write" $(ZERO_NEGATIVE_DIR)/release_1_5_reset_write \
+	  > $(ZERO_NEGATIVE_DIR)/release_1_5_reset_write.log 2>&1 || { echo "the patched bench passed run reset_write on the RTL of 1.5"; exit 1; }
+	grep -h -m 3 'MISMATCH.*hresetn fell' $(ZERO_NEGATIVE_DIR)/release_1_5_reset_write/*.log \
+	  || { echo "run reset_write failed on the RTL of 1.5, but not on a write caught by hresetn"; exit 1; }
+	@echo "the patched testbench failed on the base RTL, on the base netlist and on the RTL of 1.5, as it must"
 
 # Synthesis of the patched RTL
-# Its netlist is the reference of the sign-off's logic checks for 1.5 and the source of the
-# fit. The layout of 1.5 comes from the routed database of the base.
+# Its netlist is the reference of the sign-off's logic checks of the ECO levels. The layout comes
+# from the routed database of the base.
 ZERO_SYNTH_DIR := $(ZERO_DIR)/synth
 ZERO_SYNTHESIZED_NETLIST := $(ZERO_SYNTH_DIR)/msr.v
 
@@ -89,7 +104,7 @@ ORFS_ZERO = $(ORFS) FLOW_VARIANT=read_zero
 
 read_zero_eco: $(ZERO_RESULTS)/6_1_fill.odb
 
-ZERO_SCRIPTS = $(addprefix $(MSR_ROOT)/flow/,eco_read_zero.tcl eco_wires.py eco_route_changed.tcl eco_finish.tcl spares_used.csv)
+ZERO_SCRIPTS = $(addprefix $(MSR_ROOT)/flow/,eco_read_zero.tcl eco_reset_launch.tcl eco_wires.py eco_route_changed.tcl eco_finish.tcl spares_used.csv)
 
 $(ZERO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(ZERO_SCRIPTS)
 	rm -rf $(ZERO_RESULTS)
@@ -154,7 +169,7 @@ read_zero_equivalence_negative:
 	@test -s $(ZERO_EQUIVALENCE_NEGATIVE_DIR)/run.log || { echo "read_zero_equivalence stopped before the proof"; exit 1; }
 	@echo "read_zero_equivalence failed on the base netlist, as it must"
 
-# Own checks of release 1.5, beside those of the base in the Makefile's sign-off
+# Own checks of release 1.6, beside those of the base in the Makefile's sign-off
 # The layout checks read the ECO's layout and write their results under the release's folder.
 # The spare check takes the spares that flow/spares_used.csv lists, and the clock rule spacing
 # check the nets that differ from the base's routed DEF.
@@ -173,11 +188,11 @@ ZERO_OWN_CHECK_VARS = $(ZERO_VIEW_VARS) \
 
 read_zero_own_checks:
 	@rm -f $(ZERO_DIR)/own_checks.failed
-	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.5"; \
+	@for check in $(ZERO_OWN_CHECKS); do echo "== $$check of release 1.6"; \
 	  $(MAKE) --no-print-directory $$check $(ZERO_OWN_CHECK_VARS) || echo $$check >> $(ZERO_DIR)/own_checks.failed; done
 	@test ! -s $(ZERO_DIR)/own_checks.failed || { echo "failed: $$(cat $(ZERO_DIR)/own_checks.failed)"; exit 1; }
 
-# Hand-off views of release 1.5
+# Hand-off views of release 1.6
 # make views writes those of the ECO's layout beside the base's, in the release's own folder,
 # by the same rules.
 ZERO_VIEW_VARS = ROUTE_DIR=$(ZERO_ROUTE) VIEWS_RESULTS=$(ZERO_RESULTS) VIEWS_DIR=$(ZERO_DIR)/views ZERO_VIEWS_INNER=1

@@ -1,5 +1,8 @@
-# Release 1.5 on the routed layout of 1.4: word reads of the table and of counter words 56 to 63
-# end at once with OKAY and zero data. A metal-only change on the AHB-Lite slave's spare cells.
+# Releases 1.5 and 1.6 on the routed layout of 1.4, as metal-only changes on spare cells of the
+# AHB-Lite slave and of the parent receiver beside it. In 1.5 word reads of the table and of
+# counter words 56 to 63 end at once with OKAY and zero data. In 1.6 a table write or counter
+# read raises its request two hclk edges after the held data are loaded
+# (flow/eco_reset_launch.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
@@ -94,7 +97,7 @@ proc decode_gate {master nets} {
 }
 
 # Spares
-# Each spare that the change takes is listed with its reason in flow/spares_used.csv. It must
+# Each spare that the changes take is listed with its reason in flow/spares_used.csv. It must
 # still be unused: every input on its cluster's TIELO and its output open.
 set used_file [file join $::env(MSR_ROOT) flow spares_used.csv]
 set listed {}
@@ -117,6 +120,13 @@ proc touch {net} {
   }
 }
 
+proc tie_low_of {name} {
+  if {![regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} $name -> group]} {
+    error "$name is not a spare"
+  }
+  return "spare_${group}_low"
+}
+
 proc take_spare {name} {
   if {[lsearch -exact $::listed $name] < 0} {
     error "$name is not listed in flow/spares_used.csv"
@@ -127,7 +137,7 @@ proc take_spare {name} {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       error "$name already drives [[$iterm getNet] getName]"
     }
-    if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "spare_ahb_slave_low"} {
+    if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne [tie_low_of $name]} {
       error "$name/[[$iterm getMTerm] getName] is on [[$iterm getNet] getName], not the cluster's TIELO"
     }
   }
@@ -167,10 +177,17 @@ proc gate {name output args} {
 # Spares and their tie net are dont_touch, so that repair leaves them alone. They are released
 # for the edits and marked again after them.
 set taken {}
-set tie_low [$block findNet spare_ahb_slave_low]
-$tie_low setDoNotTouch 0
+set tie_nets {}
 foreach name $listed {
   [instance $name] setDoNotTouch 0
+  set tie [$block findNet [tie_low_of $name]]
+  if {$tie eq "NULL"} {
+    error "no net [tie_low_of $name]"
+  }
+  if {[lsearch -exact $tie_nets $tie] < 0} {
+    lappend tie_nets $tie
+    $tie setDoNotTouch 0
+  }
 }
 
 # Nets of the base decode
@@ -221,7 +238,13 @@ connect $and_gate A1 $strobe
 connect $and_gate A2 $keep_access
 connect $and_gate Y $access
 puts "ECO: spare_ahb_slave_ao22_0 drives eco_read_zero_access, [llength $access_loads] loads moved from [$strobe getName]"
-touch $tie_low
+
+# Release 1.6
+source [file join $::env(MSR_ROOT) flow eco_reset_launch.tcl]
+
+foreach tie $tie_nets {
+  touch $tie
+}
 
 # Every listed spare is taken
 foreach name $listed {
@@ -240,7 +263,9 @@ foreach name $listed {
 foreach inst $taken {
   $inst setDoNotTouch 1
 }
-$tie_low setDoNotTouch 1
+foreach tie $tie_nets {
+  $tie setDoNotTouch 1
+}
 
 # Wires
 # The changed nets lose their wires here. They are routed on a scratch copy in which every other

@@ -1,4 +1,4 @@
-# Spacing of the release 1.5 nets to the wiring of the clock's non-default rule
+# Spacing of the nets of the ECO to the wiring of the clock's non-default rule
 # Include from the top Makefile after flow/flow.mk.
 
 NDR_SPACING_DEF ?= $(ZERO_ROUTE)/msr_final.def

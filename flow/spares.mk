@@ -5,7 +5,7 @@ SPARES_DEF ?= $(ROUTE_DIR)/msr_final.def
 SPARES_DIR ?= $(MSR_ROOT)/build/spares
 SPARES_CHECK = MSR_LEFS="$(PLACE_LEFS)" $(OPEN_ROAD) $(MSR_ROOT)/scripts/check_spares.tcl
 
-# Spares taken: flow/spares_used.csv lists those of release 1.5, and the base layout takes none,
+# Spares taken: flow/spares_used.csv lists those of releases 1.5 and 1.6, and the base layout takes none,
 # which an empty list of the same form states.
 SPARES_USED ?= $(MSR_ROOT)/flow/spares_used.csv
 SPARES_NONE = $(MSR_ROOT)/build/spares_none.csv

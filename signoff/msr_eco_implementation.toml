@@ -1,6 +1,7 @@
-# Cormorant-MSR release 1.5: the implementation side that both ECO levels share, msr_eco at the
+# Cormorant-MSR release 1.6: the implementation side that both ECO levels share, msr_eco at the
 # specification's 1.0 GHz limits and msr_fast_eco at the speed grade's 1.1 GHz. The layout is the
-# read-as-zero ECO on the routed database of the base, and the logic checks take the patched RTL.
+# metal-only ECO of releases 1.5 and 1.6 on the routed database of the base, and the logic checks
+# take the patched RTL.
 
 [files]
 synth = "build/read_zero/synth/msr.v"
@@ -86,8 +87,10 @@ files = ["build/read_zero/source/tb/msr_model.sv", "build/read_zero/source/tb/ms
 plusargs = ["+test=parity_drop"]
 
 # Targets of the ECO: no cell added, removed, resized or moved, and no net rerouted beyond the
-# 20 whose pins the change moves (eight new nets, the eleven decode and port nets that the spares
-# tap, and the cluster's TIELO)
+# 48 whose pins the changes move: in 1.5 eight new nets, eleven decode and port nets that the
+# spares tap and the cluster's TIELO, and in 1.6 fourteen new nets, thirteen more state, reset,
+# decode and next-state nets of the slave that the spares tap, and the parent receiver cluster's
+# TIELO
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -106,4 +109,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 48

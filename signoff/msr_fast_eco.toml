@@ -1,5 +1,5 @@
-# Cormorant-MSR release 1.5, the read-as-zero ECO: sign-off at the speed grade's limits, main
-# clock 1.1 GHz
+# Cormorant-MSR release 1.6, the metal-only ECO of releases 1.5 and 1.6: sign-off at the
+# speed grade's limits, main clock 1.1 GHz
 include = ["signoff/msr_fast.limits.toml", "signoff/msr_eco_implementation.toml"]
 design = "build/read_zero/source/design_fast.json"
 patience = 3

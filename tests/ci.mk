@@ -7,7 +7,7 @@
 # of the placed layout, run as one chain beside them. Sign-off's early checks of both levels, which
 # read only the globally placed DEF and the synthesized netlist, and the bench checks of msr and
 # msr_fast start once global placement is done, beside the rest of the chain. The checks of
-# release 1.5 form a chain of their own from the patched copy.
+# release 1.6 form a chain of their own from the patched copy.
 # Synthesis and the equivalence run take four threads whatever THREADS says.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 12
@@ -47,7 +47,7 @@ ci_command_check_spares_negative = $(CI_FLOW_MAKE) check_spares_negative SPARES_
 ci_command_early_msr = $(CI_SIGNOFF_RUN) signoff/msr.toml --early $(PLACED_DEF) --out $(CI_DIR)/early_msr
 ci_command_early_fast = $(CI_SIGNOFF_RUN) signoff/msr_fast.toml --early $(PLACED_DEF) --out $(CI_DIR)/early_fast
 
-# Release 1.5: the patched copy, its bench and synthesis, and sign-off's bench and early checks of
+# Release 1.6: the patched copy, its bench and synthesis, and sign-off's bench and early checks of
 # both ECO levels. The early checks read the base's placed DEF, which is the ECO's placement: the
 # change adds no cell and moves none. On a synthesized netlist the functional constraints'
 # exceptions of the scan ports match no path, since the chains are stitched only after global
