@@ -98,12 +98,13 @@ Each reset can be used alone, and they can be released in either order.
 * ``rst_n`` resets the main domain: all link ready and valid outputs fall at once, the events in
   the block are discarded and the counters clear. Counting as edge 1 the first ``clk`` edge at
   which ``rst_n`` is high, the ready outputs rise after edge 5. While the main domain is in reset
-  the AHB-Lite slave answers every access with ERROR.
+  the AHB-Lite slave answers every access with ERROR, except as the interface gives for both
+  resets together (Reset at the ports).
 * ``hresetn`` resets the AHB-Lite slave and its side of the crossings. The outputs hold
   ``ahb_hreadyout`` high and OKAY while it is low. It must be released after a rising ``hclk``
   edge, within the AHB-Lite input budget, as the bus protocol requires; the release is timed
   against ``hclk``. An access in the first cycle after the release is held with wait states and
-  then performed.
+  then performed, or answered with ERROR if the main domain is still in reset when it is decided.
 
 The table keeps its contents through both resets and is unknown at power-up, so software writes
 every entry that traffic will use before the traffic starts. Each reset must stay low for at
@@ -315,3 +316,4 @@ removed, moved or resized, so the base layers of 1.5 are those of the base, fill
 * The netlist, the parasitics, the Liberty and the constraints of the views are written again
   from the ECO's layout (``make views`` with the release's own folder, see the README). The scan
   chains and the chain file are those of the base.
+

@@ -430,7 +430,7 @@ no other effect, since the table cannot be read back.
 
 The accesses that get ERROR are therefore a write from 0x1000 to 0x10FC, any access from 0x1100
 to 0xFFFF, any size other than a word, an address with bits 1:0 not zero, and any access while
-the main domain is in reset. Releases up to 1.4 also answer a zero read with ERROR. From release
+the main domain is in reset, except as given for both resets together under Reset at the ports. Releases up to 1.4 also answer a zero read with ERROR. From release
 1.5 it ends with OKAY and 0, so that a read sweep of the block's address window, or one 64-word
 burst over the counter words, raises no bus error.
 
