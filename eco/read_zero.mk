@@ -6,7 +6,7 @@
 
 ZERO_DIR := $(BUILD)/read_zero
 ZERO_SOURCE := $(ZERO_DIR)/source
-ZERO_PATCHES := eco/rtl.patch eco/bench.patch eco/launch_rtl.patch eco/launch_bench.patch
+ZERO_PATCHES := eco/rtl.patch eco/bench.patch eco/launch_rtl.patch eco/launch_bench.patch eco/egress_ring_bench.patch
 ZERO_DESIGN := $(ZERO_SOURCE)/design.json
 ZERO_RTL = $(addprefix $(ZERO_SOURCE)/,$(RTL))
 
