@@ -317,3 +317,24 @@ removed, moved or resized, so the base layers of 1.5 are those of the base, fill
   from the ECO's layout (``make views`` with the release's own folder, see the README). The scan
   chains and the chain file are those of the base.
 
+
+
+From release 1.5 to 1.6
+-----------------------
+
+Release 1.6 is the same kind of change on the same base layout: 14 more spare cells, of the
+AHB-Lite slave's cluster and of the parent receiver's beside it, are connected, and 48 nets are
+routed in all, the 20 of 1.5 among them. No cell is added, removed, moved or resized.
+
+* Nothing changes at the pins or in the scan chains.
+* A table write or counter read raises its request to the main domain two ``hclk`` edges after
+  its data are held, so that an ``hresetn`` fall before that edge always reaches the slave's own
+  reset first. A write caught by ``hresetn`` now leaves its entry with the old value or with the
+  one it carried, never with what the bus drives during reset. Each table write and counter read
+  takes two more wait states, still within the 16 of the interface. Zero reads and illegal
+  accesses are as in 1.5.
+* The bound of the reset path from ``hresetn`` to the AHB-Lite outputs is one ``hclk`` period
+  plus the input delay in the constraints and in ``msr_reset_bounds.sdc``, 3,000 ps at 500 MHz
+  as before (see Limits of the views).
+* The worst AHB-Lite input path through the new gates has +65.5 ps at SS with ``hclk`` at
+  1.818 ns, with the flow's parasitics (run record "Release 1.6 ECO").
