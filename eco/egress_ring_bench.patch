@@ -1,36 +1,6 @@
-diff --git a/design.json b/design.json
-index 48b5b4c..ab25f3e 100644
---- a/design.json
-+++ b/design.json
-@@ -63,7 +63,8 @@
-       "+test=backpressure",
-       "+test=arbitration",
-       "+test=counters",
--      "+test=reset_write"
-+      "+test=reset_write",
-+      "+test=egress_ring"
-     ]
-   },
-   "spec": "doc/specification.rst",
-diff --git a/design_fast.json b/design_fast.json
-index 3edf99e..85ce1d2 100644
---- a/design_fast.json
-+++ b/design_fast.json
-@@ -63,7 +63,8 @@
-       "+test=backpressure",
-       "+test=arbitration",
-       "+test=counters",
--      "+test=reset_write"
-+      "+test=reset_write",
-+      "+test=egress_ring"
-     ]
-   },
-   "spec": "doc/specification.rst",
-diff --git a/tb/msr_tb.sv b/tb/msr_tb.sv
-index 37a390e..29f7cd3 100644
 --- a/tb/msr_tb.sv
 +++ b/tb/msr_tb.sv
-@@ -2508,6 +2508,54 @@ module msr_tb;
+@@ -2508,6 +2508,54 @@
      traffic_on = 0;
    endtask
  
@@ -85,7 +55,16 @@ index 37a390e..29f7cd3 100644
    // Counter run-up
    // The count-only model counts a copy as dropped at acceptance, so the block's drop counters lag
    // it by the copies still on their way, at most 256. A failed check is counted at the lookup, which
-@@ -3402,6 +3450,7 @@ module msr_tb;
+@@ -3400,11 +3448,15 @@
+       "table_write": test_table_write();
+       "up_merge": test_up_merge();
+       "errors": test_errors();
+-      "backpressure": test_backpressure();
++      "backpressure": begin
++        test_backpressure();
++        test_egress_ring();
++      end
+       "arbitration": test_arbitration();
        "counters": test_counters();
        "parity_drop": test_parity_drop();
        "reset_write": test_reset_write();

@@ -1,36 +1,6 @@
-diff --git a/design.json b/design.json
-index d4121f1..48b5b4c 100644
---- a/design.json
-+++ b/design.json
-@@ -62,7 +62,8 @@
-       "+test=errors",
-       "+test=backpressure",
-       "+test=arbitration",
--      "+test=counters"
-+      "+test=counters",
-+      "+test=reset_write"
-     ]
-   },
-   "spec": "doc/specification.rst",
-diff --git a/design_fast.json b/design_fast.json
-index 779cd7d..3edf99e 100644
---- a/design_fast.json
-+++ b/design_fast.json
-@@ -62,7 +62,8 @@
-       "+test=errors",
-       "+test=backpressure",
-       "+test=arbitration",
--      "+test=counters"
-+      "+test=counters",
-+      "+test=reset_write"
-     ]
-   },
-   "spec": "doc/specification.rst",
-diff --git a/tb/msr_tb.sv b/tb/msr_tb.sv
-index d5b9a66..37a390e 100644
 --- a/tb/msr_tb.sv
 +++ b/tb/msr_tb.sv
-@@ -1645,6 +1645,260 @@ module msr_tb;
+@@ -1645,6 +1645,260 @@
      end
    endtask
  
@@ -291,7 +261,19 @@ index d5b9a66..37a390e 100644
    // Table writes under sustained parent traffic
    task automatic test_table_write();
      int even_tag = tag_at(0, 130);
-@@ -3147,6 +3401,7 @@ module msr_tb;
+@@ -3139,7 +3393,10 @@
+       "latency": test_latency();
+       "random": test_random();
+       "main_reset": test_main_reset();
+-      "fabric_reset": test_fabric_reset();
++      "fabric_reset": begin
++        test_fabric_reset();
++        test_reset_write();
++      end
+       "table_write": test_table_write();
+       "up_merge": test_up_merge();
+       "errors": test_errors();
+@@ -3147,6 +3404,7 @@
        "arbitration": test_arbitration();
        "counters": test_counters();
        "parity_drop": test_parity_drop();

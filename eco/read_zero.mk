@@ -42,8 +42,8 @@ read_zero_bench: $(ZERO_DESIGN)
 	$(BENCH) --design $(ZERO_SOURCE)/parity_drop.json $(ZERO_DIR)/bench_drop
 
 # The patched testbench must fail on the base RTL, in the runs that hold the new reads, and on
-# the base netlist in its run of the illegal accesses. Its run of a table write caught by hresetn
-# must fail on the RTL of 1.5.
+# the base netlist in its run of the illegal accesses. Its run of the fabric reset, which holds the
+# sweep of a table write caught by hresetn, must fail on the RTL of 1.5.
 ZERO_NEGATIVE_DIR := $(ZERO_DIR)/bench_negative
 ZERO_NEGATIVE_RUNS := errors counters
 
@@ -70,10 +70,10 @@ read_zero_bench_negative: $(ZERO_DESIGN) $(CELL_MODELS)
 	  d["files"]=[f.replace("build/read_zero/source/",sys.argv[3]+"/") for f in d["files"]]; \
 	  json.dump(d,open(sys.argv[2],"w"),indent=2)' $(ZERO_DESIGN) $(ZERO_NEGATIVE_DIR)/release_1_5.json \
 	  $(ZERO_NEGATIVE_DIR)/release_1_5
-	! $(BENCH) --design $(ZERO_NEGATIVE_DIR)/release_1_5.json --only "+test=reset_write" $(ZERO_NEGATIVE_DIR)/release_1_5_reset_write \
-	  > $(ZERO_NEGATIVE_DIR)/release_1_5_reset_write.log 2>&1 || { echo "the patched bench passed run reset_write on the RTL of 1.5"; exit 1; }
-	grep -h -m 3 'MISMATCH.*hresetn fell' $(ZERO_NEGATIVE_DIR)/release_1_5_reset_write/*.log \
-	  || { echo "run reset_write failed on the RTL of 1.5, but not on a write caught by hresetn"; exit 1; }
+	! $(BENCH) --design $(ZERO_NEGATIVE_DIR)/release_1_5.json --only "+test=fabric_reset" $(ZERO_NEGATIVE_DIR)/release_1_5_fabric_reset \
+	  > $(ZERO_NEGATIVE_DIR)/release_1_5_fabric_reset.log 2>&1 || { echo "the patched bench passed run fabric_reset on the RTL of 1.5"; exit 1; }
+	grep -h -m 3 'MISMATCH.*hresetn fell' $(ZERO_NEGATIVE_DIR)/release_1_5_fabric_reset/*.log \
+	  || { echo "run fabric_reset failed on the RTL of 1.5, but not on a write caught by hresetn"; exit 1; }
 	@echo "the patched testbench failed on the base RTL, on the base netlist and on the RTL of 1.5, as it must"
 
 # Synthesis of the patched RTL

@@ -25,13 +25,15 @@ with data from the bus in reset. A fall after the start edge leaves good data, a
 performed or not. The same holds for counter reads. Each table write and counter read gets two
 more wait states. A main reset seen in HOLD or LAUNCH ends the access with ERROR, as in WRITE.
 
-The change is ``eco/launch_rtl.patch`` on the patched copy of 1.5, with the testbench run
-``reset_write`` in ``eco/launch_bench.patch``.
+The change is ``eco/launch_rtl.patch`` on the patched copy of 1.5, with the testbench task
+``test_reset_write`` in ``eco/launch_bench.patch``. Sign-off takes at most 12 runs of the
+design's own bench, and the design already lists 12, so the task runs at the end of the run
+``fabric_reset``. ``+test=reset_write`` runs it alone.
 
 Test
 ----
 
-``test=reset_write`` sweeps the fall of ``hresetn`` over the whole data phase of a write of tag
+The task sweeps the fall of ``hresetn`` over the whole data phase of a write of tag
 0x06F (old entry to child 0, new entry to child 1), in steps of 50 ps, alone and sampled in the
 last cycle of a write to another tag, with hwdata 0 and random in turn while the master is in
 reset. Each fall is followed by one probe from a child of each lane and one from the parent,
@@ -57,7 +59,10 @@ A typical failure on the RTL of 1.5::
     no port and 0 lookups failed their check, expected all to reach child 0 (old entry 10000001)
     or all child 1 (new entry 10000002)
 
-``make read_zero_bench_negative`` now also requires this run to fail on the RTL of 1.5.
+The counts are those of the task alone; at the end of ``fabric_reset`` (``hclk`` at 1.994 ns
+there) the RTL of 1.6 gives 80 old and 290 new of 370 falls alone and 160 old and 289 new of 449
+behind, none garbled. ``make read_zero_bench_negative`` now also requires the run
+``fabric_reset`` to fail on the RTL of 1.5 with such a mismatch.
 
 Spares
 ------

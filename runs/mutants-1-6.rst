@@ -22,12 +22,15 @@ note, so we built all twelve variants (``h`` HOLD or SEND, ``r`` 1 to 3, either 
 forced to 1 in queue 14 only) as copies of the RTL and ran the bench on each. The runs of the
 testbench miss three of them, all with ``r`` 3, which needs four copies at one edge.
 
-The patched testbench gets the run ``egress_ring`` (``eco/egress_ring_bench.patch``): an entry
+The patched testbench gets the task ``test_egress_ring`` (``eco/egress_ring_bench.patch``), which
+runs at the end of the run ``backpressure``, since sign-off takes at most 12 runs: an entry
 that sends only to child 14, 240 bursts of up to four same-edge copies from children 1, 3, 5 and
 7 (one in each lane) with child 14's ready drawn again during each burst, and a sweep of 66 steps
 that puts two, three and four copies at every write pointer position into an empty queue and
 into one whose output register sends at that edge. The scoreboard checks every event. It takes
-about 1.3 s.
+about 1.3 s. The table gives the task alone (``+test=egress_ring``). At the end of
+``backpressure`` it fails on the four variants of rank 3 and on SEND, 1, ``rotated[r-1]``, the
+five that we ran again there.
 
 =================================== =============== ========================================
 Variant (``h``, ``r``, input)       ``egress_ring`` Other runs that fail
