@@ -24,6 +24,8 @@ msr_eco,bench_child_to_parent_cycles,9
 msr_eco,bench_lookups_lost_per_write,4
 msr_eco,bench_lookups_per_cycle,4
 msr_eco,bench_parent_to_child_cycles,9
+msr_eco,bench_reset_write_new_points,579
+msr_eco,bench_reset_write_old_points,240
 msr_eco,cell_area_um2,10251.3
 msr_eco,core_area_um2,31969.3
 msr_eco,die_area_um2,33772.5
@@ -32,7 +34,7 @@ msr_eco,exceptions,19
 msr_eco,hold_slack_ns,0.008824
 msr_eco,max_delays_ns,16
 msr_eco,period_ns,1
-msr_eco,power_mw,87.6678
+msr_eco,power_mw,86.0271
 msr_eco,setup_slack_ns,0.118395
 msr_eco,synth_cells,50596
 msr_eco,timed_endpoints,55980
@@ -49,7 +51,7 @@ msr_fast,die_area_um2,33772.5
 msr_fast,excepted_endpoints,46508
 msr_fast,exceptions,19
 msr_fast,hold_slack_ns,0.008832
-msr_fast,max_delays_ns,17.727
+msr_fast,max_delays_ns,20.545
 msr_fast,period_ns,0.909
 msr_fast,power_mw,96.1447
 msr_fast,setup_slack_ns,0.027386
