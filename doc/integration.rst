@@ -4,10 +4,10 @@ Cormorant-MSR integration
 Cormorant-MSR is delivered as one flat hard block, ``msr``, for placement between the two core
 rows of a cluster. Its ports and their behaviour are specified in the interface document
 (Cormorant-MSR interface), its design in the specification, and its long buses in the bus plan.
-The README gives the sign-off state and the open items. Figures below come from the release run
-of 1.5, on the base layout of that release (routed DEF MD5 63cb4d03), unless another run is named.
-The layout handed over is the metal-only ECO of that base, which keeps its clock tree, cells, power
-grid and scan chains, and the views are written from it.
+The README gives the sign-off state and the open items. The layout handed over is the metal-only
+ECO of releases 1.5 and 1.6 (routed DEF MD5 6831cd78) on the base layout (63cb4d03), whose clock
+tree, cells, power grid and scan chains it keeps, and the views are written from it. Figures below
+come from the release run of 1.6, on the layout handed over, unless another run is named.
 
 
 Outline and pins
@@ -59,9 +59,9 @@ limits of 350 ps of insertion and 80 ps of skew:
 ========== =================== ==========
 Corner     Insertion           Skew
 ========== =================== ==========
-SS         263.4 to 324.5 ps   61.2 ps
-TT         up to 247.8 ps      46.2 ps
-FF         up to 211.8 ps      44.9 ps
+SS         263.3 to 324.5 ps   61.2 ps
+TT         201.6 to 247.8 ps   46.2 ps
+FF         166.9 to 211.8 ps   44.9 ps
 ========== =================== ==========
 
 The SRAM clock pins, behind their clock gates, are the latest sinks, from 289.6 ps at SS. The
@@ -120,8 +120,7 @@ x = 2.76 um (96 straps). The block has no M8 straps. The chip's grid should cros
 with its own M8 or pad-layer straps, or drop vias onto each, along the whole height.
 
 Sign-off's static analysis feeds each rail over all its straps, so its figure is the block's own
-drop: 1.27% on VDD and 0.83% on VSS at 1.0 GHz, and 1.40% and 0.91% at 1.1 GHz (release run of
-1.5). The chip's drop down to the straps adds to it, within the 2% that the specification allows
+drop: 1.24% on VDD and 0.80% on VSS at 1.0 GHz, and 1.36% and 0.88% at 1.1 GHz. The chip's drop down to the straps adds to it, within the 2% that the specification allows
 for the two levels together.
 
 
@@ -283,8 +282,8 @@ Release 1.3 is the speed grade: one new layout from RTL, closed with the main cl
   SS, TT and FF with the sign-off derates, and the reset bounds of one 909 ps period from ``rst_n``
   to the link outputs. A chip at 1.0 GHz reads the same Liberty with its own clock; the block's
   paths then have the slack that the ``msr`` level reports.
-* Power, the block's own share, is 87.67 mW at 1.0 GHz and 96.14 mW at 1.1 GHz in the release run
-  of 1.5 (1.3: 128.5 and 141.0 mW). The static drop is given under Power. The 1.1 GHz figures of
+* Power, the block's own share, is 86.03 mW at 1.0 GHz and 94.35 mW at 1.1 GHz in the release run
+  of 1.6 (1.3: 128.5 and 141.0 mW). The static drop is given under Power. The 1.1 GHz figures of
   power and drop come from the workload with ``hclk`` at 1.824 ns, as the testbench runs it, and
   are a little above those at 500 MHz. Both rest on the estimated macro power, and the macro clocks
   are gated, so a macro that is not enabled takes no clock energy.

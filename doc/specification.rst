@@ -376,11 +376,11 @@ Table writes and counter reads cross between ``hclk`` and ``clk`` by a request a
 handshake. The held tag, entry, index and counter value stay stable while the request is up and
 have no reset, so a reset of either domain cannot turn a write into an all-zero entry. The held
 data are loaded at the start edge, and the request rises two ``hclk`` edges later, from the two
-otherwise unused state codes 6 and 7. An ``hresetn`` fall before the start edge has by then
-reached the slave's synchronous reset, which clears the request, so a request never carries data
-that the master drove while in reset, whatever the phase of the fall. The same holds for a counter
-read. This costs two wait states. Releases up to 1.5 raise the request at the start edge itself. Both ends
-of each handshake are reset when either domain is in reset. After a reset the slave holds each
+otherwise unused state codes 6 and 7. An ``hresetn`` fall before the start edge has by then reached
+the slave's synchronous reset, which clears the request, so a request never carries data that the
+master drove while in reset, whatever the phase of the fall. The same holds for a counter read.
+This costs two wait states. Releases up to 1.5 raise the request at the start edge itself. Both
+ends of each handshake are reset when either domain is in reset. After a reset the slave holds each
 access with wait states until its synchronized acknowledges read idle. The address-phase registers
 load whenever ``ahb_hready`` is high and are not cleared by the slave's delayed internal reset, so
 the first access after ``hresetn`` rises is captured and performed.

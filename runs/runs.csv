@@ -94,3 +94,8 @@ ndr-spacing-1-5,2026-12-23,72b255d,clock rule spacing of the release 1.5 nets,,,
 ci-threads-trial,2026-12-23,d8f1f7a,continuous integration (trial),,,,,,,,".ci/run on a clean clone with coverage and mutants at three sign-off threads and the early checks at three, against two each: 1,525 s, every step passed, against 1,310 s at two threads; the trial was dropped"
 release-1-5-b,2026-12-23,bc05655,sign-off release run,27.4,0.0,8.8,none,0,10251.3,63669,"make signoff SIGNOFF_BARS=--release THREADS=8 SIGNOFF_LEVEL_THREADS=4 on a clean clone, empty HOME, new machine with a 24 GB swap file: base 63cb4d03 and ECO c4714223 (clock rule margins held) rebuilt byte for byte; SIGNOFF PASS msr (29 passed), msr_fast (29), msr_eco (30), msr_fast_eco (30), record 21 of 21 at each, frozen 5 of 5 with 20 nets rerouted and no cell added, removed, resized or moved; every own check passed, ndr_spacing among them; power 87.67 and 96.14 mW, setup +118.4 and +27.4 ps, hold +8.8 ps; 6,513 s in all, sign-off of the four levels 1 h 05 to 1 h 29 min side by side; supersedes release-1-5"
 ci-29dbff9,2026-12-23,29dbff9,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME and nothing else running, on the machine of release run release-1-5-b: 977 s, every step passed; placement 99 s, detailed placement 137 s, early checks of msr_fast and msr_fast_eco 843 s each, coverage 975 s, mutants 922 s"
+eco-reset-launch-a,2026-12-24,b2b6fa5,release 1.6 ECO (requests from state 7),,,,none,0,,,"12 more spares (6 of the AHB-Lite cluster, 6 of the parent receiver's) override the next state of state[2:0] and response_q and set both requests from state 7 without main reset; 45 nets routed with the 20 of 1.5, 3004 router markers on the scratch copy, none on them; routed DEF MD5 67ff44ee; equivalence checker NOT-EQUIVALENT (u_lane[3].u_bank[3].u_ram.we_in, frame 627): the base's write request gate ANDs the inverse acknowledge into its whole D input; discarded"
+eco-reset-launch,2026-12-24,b2b6fa5,release 1.6 ECO,65.5,,32.4,none,0,,,"the launch takes the other terms of start (2 more spares, 14 in all); 48 nets routed, none with a router marker; routed DEF MD5 6831cd78, the same on a clean clone; ECO netlist EQUIVALENT to the patched RTL; next-state cones equal to the RTL over 200,000 random draws; patched bench passes on RTL and ECO netlist; ndr_spacing PASS; check_spares 84 passed; worst setup through the new gates +247.5 ps (hclk 2.0 ns) and +65.5 ps (1.818 ns), hold +32.4 ps, flow parasitics"
+mutants-1-6,2026-12-24,b2b6fa5,mutants and coverage of msr_eco,,,,,,,,"signoff --only mutants,coverage -j 2: PASS, all 96.7% (survivor 13, a ring place bit of egress queue 14 stuck at 1), control 95.0% (survivor 93), lines 98.7%, branches 98.4%, 2803 s; test_egress_ring fails on all 12 variants of survivor 13 (the other runs miss the 3 of rank 3) and passes on the RTL"
+ci-8b6cc1a,2026-12-24,8b6cc1a,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME, beside three sign-off record runs of three threads each: 966 s, every step passed; detailed placement 183 s, early checks of msr_fast and msr_fast_eco 773 s and 786 s, coverage 965 s, mutants 885 s"
+release-1-6,2026-12-24,8b6cc1a,sign-off release run,26.3,0.0,8.2,none,0,10251.3,63669,"make signoff SIGNOFF_BARS=--release THREADS=8 SIGNOFF_LEVEL_THREADS=4 on a clean clone, empty HOME: base 63cb4d03 and ECO 6831cd78 rebuilt byte for byte; SIGNOFF PASS msr (29 passed); msr_fast (28 passed), msr_eco and msr_fast_eco (29 passed each) FAIL on the record alone (max_delays_ns 20.545 against 17.727 after the hresetn bound change; two new bench figures not in the record); frozen 5 of 5, nets_rerouted 48, no cell added, removed, resized or moved; every own check of both layouts passed; ECO power 86.03 and 94.35 mW, setup +117.3 and +26.3 ps, hold +8.2 ps, drop VDD 1.24% and 1.36%, mutants 100% and 95%, coverage 98.7% and 98.4%; 6,920 s"

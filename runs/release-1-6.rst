@@ -1,0 +1,70 @@
+Release run of 1.6
+==================
+
+``make signoff SIGNOFF_BARS=--release THREADS=8 SIGNOFF_LEVEL_THREADS=4`` ran on a clean clone of
+commit 8b6cc1a with an empty ``HOME``. It rebuilt the base layout (routed DEF MD5 63cb4d03) and
+the ECO of releases 1.5 and 1.6 (routed DEF MD5 6831cd78), both the same byte for byte as the
+builds of the working tree, ran sign-off of the four levels side by side, and then every own check
+of both layouts. It took 1 hour 55 minutes (6,920 s, 06:19 to 08:15 UTC). The levels ended::
+
+    SIGNOFF PASS msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL msr_fast (not signed off): 28 passed; failed: record; ...
+    SIGNOFF FAIL msr_eco (not signed off): 29 passed; failed: record; ...
+    SIGNOFF FAIL msr_fast_eco (not signed off): 29 passed; failed: record; ...
+
+Each failure was the record alone::
+
+    msr_fast      fail max_delays_ns: 20.545, recorded as 17.727 (within 0.355)
+    msr_eco       fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+                  bench_reset_write_new_points, bench_reset_write_old_points
+    msr_fast_eco  both of the above
+
+The first follows from the bound from ``hresetn`` to the AHB-Lite outputs, which in the grade's
+workload mode is now one ``hclk`` period of 1.818 ns plus the input delay. The second comes from
+the FIGURE lines of the new sweep in the run ``fabric_reset``. Every other check passed at every
+level, and so did every own check of both layouts (17 of the base and 13 of release 1.6, among
+them the patched bench, the equivalence checker on the ECO netlist, the spare check with the used
+list, the clock rule spacing of the 48 nets, scan shift and the clock tree). The clock tree check
+gives the same figures on both layouts, 263.3 to 324.5 ps of insertion and 61.2 ps of skew at SS.
+
+We renewed the record with ``signoff run --record`` on the same layouts in the working tree:
+``--only exceptions`` for ``msr_fast`` (20.545 ns), ``--only bench,power`` for ``msr_eco`` and
+``--only exceptions,bench,power`` for ``msr_fast_eco``, power because the ECO levels' power had
+moved by 1.9%, within the record's 2%. Each of these checks passed. Commit cfe412b holds the
+rows of ``msr_fast`` and ``msr_eco``. The release bars have not been run again at the three
+levels since.
+
+Figures
+-------
+
+========================================= ================ ================
+Figure                                    Base             Release 1.6
+========================================= ================ ================
+setup at 1.0 GHz (``msr``, ``msr_eco``)   +118.4 ps        +117.3 ps
+setup at 1.1 GHz (grade)                  +27.4 ps         +26.3 ps
+hold, both levels (FF)                    +8.8 ps          +8.2 ps
+power at 1.0 GHz / 1.1 GHz                87.67 / 96.14 mW 86.03 / 94.35 mW
+drop VDD at 1.0 GHz / 1.1 GHz             1.27% / 1.40%    1.24% / 1.36%
+drop VSS at 1.0 GHz / 1.1 GHz             0.83% / 0.91%    0.80% / 0.88%
+routed wire                               636,314 um       637,142 um
+mutants, all / control                    100% / 95%       100% / 95%
+coverage, lines / branches                99.8% / 99.4%    98.7% / 98.4%
+frozen, at both ECO levels                none             5 of 5
+nets rerouted                             none             48 (at most 48)
+========================================= ================ ================
+
+The worst setup and hold paths at both layouts run from ``parent_in_data`` to
+``u_parent_rx.ready_q``. The six spares of the parent receiver's cluster and their nets lie near
+that logic, and the paths lose 1.1 ps of setup and 0.7 ps of hold in the ECO. The ECO levels'
+power comes from the workload run of the patched testbench on the patched RTL; the cause of its
+1.64 mW drop against the base was not traced. The draw of mutants at the ECO levels is the one
+that had survivor 13 on b2b6fa5 (run record "Mutants of release 1.6"); with ``egress_ring`` at
+the end of ``backpressure`` all 30 are caught.
+
+Not run
+-------
+
+The release bars at ``msr_fast``, ``msr_eco`` and ``msr_fast_eco`` after the record was renewed
+(see above). Sign-off's DRC ran on 71 of the die's 352 windows. The review's own exhaustive
+checks of 1.5 are not kept. CI passed on a clean clone of 8b6cc1a in 966 s, beside the record
+runs (see Building in the README).
