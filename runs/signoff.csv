@@ -64,15 +64,17 @@ msr_fast_eco,bench_child_to_parent_cycles,9
 msr_fast_eco,bench_lookups_lost_per_write,4
 msr_fast_eco,bench_lookups_per_cycle,4
 msr_fast_eco,bench_parent_to_child_cycles,9
+msr_fast_eco,bench_reset_write_new_points,579
+msr_fast_eco,bench_reset_write_old_points,240
 msr_fast_eco,cell_area_um2,10251.3
 msr_fast_eco,core_area_um2,31969.3
 msr_fast_eco,die_area_um2,33772.5
 msr_fast_eco,excepted_endpoints,46508
 msr_fast_eco,exceptions,19
 msr_fast_eco,hold_slack_ns,0.008824
-msr_fast_eco,max_delays_ns,17.727
+msr_fast_eco,max_delays_ns,20.545
 msr_fast_eco,period_ns,0.909
-msr_fast_eco,power_mw,96.145
+msr_fast_eco,power_mw,94.3546
 msr_fast_eco,setup_slack_ns,0.027395
 msr_fast_eco,synth_cells,50596
 msr_fast_eco,timed_endpoints,83972
