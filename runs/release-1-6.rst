@@ -30,9 +30,16 @@ gives the same figures on both layouts, 263.3 to 324.5 ps of insertion and 61.2 
 We renewed the record with ``signoff run --record`` on the same layouts in the working tree:
 ``--only exceptions`` for ``msr_fast`` (20.545 ns), ``--only bench,power`` for ``msr_eco`` and
 ``--only exceptions,bench,power`` for ``msr_fast_eco``, power because the ECO levels' power had
-moved by 1.9%, within the record's 2%. Each of these checks passed. Commit cfe412b holds the
-rows of ``msr_fast`` and ``msr_eco``. The release bars have not been run again at the three
-levels since.
+moved by 1.9%, within the record's 2%. Each of these checks passed. Commits cfe412b (``msr_fast``,
+``msr_eco``) and d73b31d (``msr_fast_eco``) hold the renewed rows. On the release run's
+clone, moved to cfe412b with its build kept, ``signoff run --release`` then ran alone at two
+levels, six threads each, each with its own ``--out``::
+
+    SIGNOFF PASS msr_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS msr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+(3,410 s and 3,231 s). The release bars have not been run again at ``msr_fast_eco``, whose
+record rows came last.
 
 Figures
 -------
