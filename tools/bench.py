@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--only", help="run only the entry with these plusargs")
     parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"))
     parser.add_argument("--netlist", type=pathlib.Path, help="a gate-level netlist in place of the design's files")
+    parser.add_argument("--add", type=pathlib.Path, action="append", default=[],
+                        help="one more bench source after the design's bench files (a probe), repeatable")
     arguments = parser.parse_args()
     arguments.out_dir.mkdir(parents=True, exist_ok=True)
 
@@ -50,6 +52,10 @@ def main():
     words += ["--top", bench["top"], "--threads", str(arguments.threads), "--cache", str(arguments.out_dir / "cache")]
     words += [str(arguments.netlist)] if arguments.netlist else listed(design["files"])
     words += listed(bench["files"])
+    for extra in arguments.add:
+        if not extra.is_file():
+            parser.error(f"no such bench source: {extra}")
+        words.append(str(extra))
 
     # A netlist runs with the kit's cell models and without their timing paths and checks
     if arguments.netlist:
