@@ -62,11 +62,56 @@ nets rerouted                             none             48 (at most 48)
 
 The worst setup and hold paths at both layouts run from ``parent_in_data`` to
 ``u_parent_rx.ready_q``. The six spares of the parent receiver's cluster and their nets lie near
-that logic, and the paths lose 1.1 ps of setup and 0.7 ps of hold in the ECO. The ECO levels'
-power comes from the workload run of the patched testbench on the patched RTL; the cause of its
-1.64 mW drop against the base was not traced. The draw of mutants at the ECO levels is the one
+that logic, and the paths lose 1.1 ps of setup and 0.7 ps of hold in the ECO. The draw of mutants at the ECO levels is the one
 that had survivor 13 on b2b6fa5 (run record "Mutants of release 1.6"); with ``egress_ring`` at
 the end of ``backpressure`` all 30 are caught.
+
+Power of the ECO levels against the base
+----------------------------------------
+
+The ECO levels' power is 1.64 mW (1.0 GHz) and 1.79 mW (1.1 GHz) below the base's. Power is
+the average over the whole workload run (``test=workload``), and at the ECO levels that run is
+the patched testbench's on the patched RTL, whose 68 bus accesses of the run (12 table writes,
+56 counter reads at the end) each take two more ``hclk`` cycles. The probe
+``tests/cases/end_time_probe.sv`` prints the time at which a run ends::
+
+    python3 tools/bench.py --threads 2 --add tests/cases/end_time_probe.sv \
+        --only "+test=workload" build/run_length_base
+    python3 tools/bench.py --threads 2 --add tests/cases/end_time_probe.sv \
+        --design build/read_zero/source/design.json --only "+test=workload" build/run_length_eco
+
+and, for the grade, the same with a copy of each design file whose main clock period is 0.909
+ns. The ECO level's end times equal the last figure of sign-off's own activity run
+(``SIGNOFF reset ... 4003.443`` and ``... 3643.867``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock rate (power base / ECO)
+     - Base run ends
+     - ECO run ends
+     - Base energy
+     - ECO energy
+     - Extra energy over extra time
+   * - 1.0 GHz (87.67 / 86.03 mW)
+     - 3,730.627 ns
+     - 4,003.443 ns
+     - 327.05 nJ
+     - 344.40 nJ
+     - 17.35 nJ / 272.8 ns = 63.6 mW
+   * - 1.1 GHz (96.14 / 94.35 mW)
+     - 3,395.803 ns
+     - 3,643.867 ns
+     - 326.49 nJ
+     - 343.82 nJ
+     - 17.33 nJ / 248.1 ns = 69.8 mW
+
+The energy is power times run length, from the record's power figures. The runs carry the same
+traffic; the ECO's run is longer by 68 times two ``hclk`` cycles (272 ns and 247 ns) and a
+fraction of a cycle, spent in bus waits with no events. That stretch costs 63.6 mW and 69.8 mW
+on average, in the ratio of the two clock rates (1.10), so the lower average is the longer run
+and not a saving of the layout. The power of the block with no traffic was not measured on
+its own.
 
 Not run
 -------
