@@ -38,8 +38,38 @@ levels, six threads each, each with its own ``--out``::
     SIGNOFF PASS msr_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS msr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-(3,410 s and 3,231 s). The release bars have not been run again at ``msr_fast_eco``, whose
-record rows came last.
+(3,410 s and 3,231 s).
+
+Release run of commit 44988e7
+-----------------------------
+
+With the renewed record in the tree, the same command ran again on a clean clone of commit
+44988e7 with an empty ``HOME`` and an empty build folder, on the same machine. The two layouts
+were ready 9 minutes after the start (routed DEF MD5 63cb4d03 and 6831cd78, the same byte for
+byte), and sign-off of the four levels ran side by side, four threads each, from 10:34 UTC,
+followed by every own check of both layouts. The whole run took 2 hours 9 minutes (7,744 s, 10:25
+to 12:34 UTC). It ended::
+
+    SIGNOFF PASS msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS msr_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS msr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS msr_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    every own check passed
+
+=================== ==================================================== ==========
+Level               Verdict                                              Sign-off
+=================== ==================================================== ==========
+``msr``             SIGNOFF PASS, 29 passed, record 21 of 21, goals 7    1 h 09 min
+``msr_fast``        SIGNOFF PASS, 29 passed, record 21 of 21, goals 7    1 h 18 min
+``msr_eco``         SIGNOFF PASS, 30 passed, record 23 of 23, goals 12   1 h 33 min
+``msr_fast_eco``    SIGNOFF PASS, 30 passed, record 23 of 23, goals 12   1 h 50 min
+=================== ==================================================== ==========
+
+The frozen check passed 5 of 5 at both ECO levels (329 s and 350 s), and the spare check of the
+ECO counts ``ahb_slave: 10 spare cells and 16 used`` and ``parent_rx: 20 spare cells and 6
+used``. Every figure of the table below came out the same as in the run of 8b6cc1a, to the last
+digit of the reports (setup 0.117321 and 0.026321 ns at the ECO levels, hold 0.008165 ns, power
+86.02712 and 94.35465 mW). This run, not the one of 8b6cc1a, is the release run of 1.6.
 
 Figures
 -------
@@ -116,7 +146,8 @@ its own.
 Not run
 -------
 
-The release bars at ``msr_fast``, ``msr_eco`` and ``msr_fast_eco`` after the record was renewed
-(see above). Sign-off's DRC ran on 71 of the die's 352 windows. The review's own exhaustive
-checks of 1.5 are not kept. CI passed on a clean clone of 8b6cc1a in 966 s, beside the record
-runs (see Building in the README).
+Sign-off's DRC ran on 71 of the die's 352 windows, in both release runs. The review's own
+exhaustive checks of 1.5 are not kept. The power of the block with no traffic was not measured.
+CI passed on a clean clone of 8b6cc1a in 966 s, beside the record runs (see Building in the
+README); the commits after it change documents, run records, the sign-off record and the bench
+runner's probe option.
