@@ -102,3 +102,4 @@ release-1-6,2026-12-24,8b6cc1a,sign-off release run,26.3,0.0,8.2,none,0,10251.3,
 release-1-6-bars,2026-12-24,cfe412b,sign-off release bars again,27.4,0.0,8.8,none,0,10251.3,63669,"after the record was renewed: signoff run --release -j 6 at msr_fast and msr_eco on the release run's clone moved to cfe412b (layouts 63cb4d03 and 6831cd78 kept): SIGNOFF PASS msr_fast (29 passed, 3,410 s) and msr_eco (30 passed, 3,231 s); msr_fast_eco not run again"
 run-length-1-6,2026-12-24,87260e5,workload run length of base and ECO bench,,,,,,,,"tools/bench.py --add tests/cases/end_time_probe.sv --only +test=workload on design.json and on the patched copy's design file, at 1.0 ns and 0.909 ns: runs end at 3,730.627 / 4,003.443 ns and 3,395.803 / 3,643.867 ns (the ECO ends equal sign-off's activity run); energy from the record's power 327.05 / 344.40 nJ and 326.49 / 343.82 nJ; the extra time costs 63.6 and 69.8 mW, so the ECO levels' lower power is the longer run"
 release-1-6-final,2026-12-24,44988e7,sign-off release run,26.3,0.0,8.2,none,0,10251.3,63669,"make signoff SIGNOFF_BARS=--release THREADS=8 SIGNOFF_LEVEL_THREADS=4 on a clean clone, empty HOME, empty build folder: base 63cb4d03 and ECO 6831cd78 rebuilt byte for byte; SIGNOFF PASS msr (29 passed), msr_fast (29), msr_eco (30), msr_fast_eco (30); record 21/21/23/23; frozen 5 of 5 at both ECO levels; every own check of both layouts passed; figures as in release-1-6 to the last digit; 7,744 s"
+ci-0e03032,2026-12-24,0e03032,continuous integration,,,,,,,,".ci/run on a clean clone with an empty HOME, nothing else running: 902 s, every step passed; placement 91 s, detailed placement 132 s, early checks of msr_fast and msr_fast_eco 730 s and 735 s, coverage 900 s, mutants 830 s"
